@@ -1,0 +1,871 @@
+Darwen-ECC plan
+===============
+
+Darwen-ECC is the ECC engine between a DDR5 memory scheduler and the DFI of
+four channels, built in ASAP7 with a 1.067 GHz core clock. Eight copies of one
+hardened partition, ``ecc_part``, each own one 40-bit sub-channel. The top,
+``darwen_ecc``, holds the register ring node, an IEEE 1149.1 TAP, the memory
+BIST controller and a 16-entry error log. Every 64-byte line is coded by the
+mode of its 2 MB region. Full-line mode corrects any single failed x4 device.
+Sector mode gives each 16-byte sector its own code, so a write of whole sectors
+needs no read.
+
+The ports, registers and every outcome that the testbench checks are given
+in the
+`Darwen-ECC interface <interface.html>`__ chapter, and the ordering rules are
+derived in the `Ordering model <ordering.html>`__ chapter.
+
+Line format and codes
+---------------------
+
+Layout of a line
+~~~~~~~~~~~~~~~~
+
+A line is 512 data bits, with byte *i* on bits 8\ *i*\ +7 to 8\ *i*. On the
+sub-channel it travels as 16 beats of 40 bits, which are ten x4 devices.
+Device *d* (0 to 9) holds bits 4\ *d*\ +3 to 4\ *d* of every beat. Devices 0
+to 7 carry the data and devices 8 and 9 carry the 128 check bits, in both
+modes, so data never moves when a region changes mode.
+
+Scheduler byte *i* = 16\ *s* + 2\ *d* + *h* (sector *s* = *i*/16, device
+*d* = (*i* mod 16)/2, *h* = *i* mod 2) is carried by device *d*, low nibble in
+beat 4\ *s*\ +2\ *h* and high nibble in beat 4\ *s*\ +2\ *h*\ +1. Sector *s*
+therefore occupies exactly beats 4\ *s* to 4\ *s*\ +3, and each byte sits on
+one device.
+
+.. list-table:: Beats of sector *s*, device *d* (0 to 7)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Beat
+     - Nibble carried
+   * - 4\ *s*
+     - Byte 16\ *s*\ +2\ *d*, bits 3:0
+   * - 4\ *s*\ +1
+     - Byte 16\ *s*\ +2\ *d*, bits 7:4
+   * - 4\ *s*\ +2
+     - Byte 16\ *s*\ +2\ *d*\ +1, bits 3:0
+   * - 4\ *s*\ +3
+     - Byte 16\ *s*\ +2\ *d*\ +1, bits 7:4
+
+The symbol of device *d* is its 64 bits of the line, with bit 4\ *k*\ +\ *j*
+holding bit *j* of the device's nibble in beat *k*. It follows that bits
+16\ *s*\ +8\ *h*\ +7 to 16\ *s*\ +8\ *h* of data symbol *d* are byte
+16\ *s*\ +2\ *d*\ +\ *h*.
+
+The RTL carries the 128 check bits in the dev89 form, in which bit
+8\ *k* + 4(*dev* - 8) + *j* is bit *j* of device *dev*'s nibble in beat *k*
+(*k* = 0 to 15, *dev* = 8 or 9). Bits 40\ *k*\ +39 to 40\ *k*\ +32 of a
+640-bit line in beat order are then dev89 bits 8\ *k*\ +7 to 8\ *k*.
+
+Full-line code
+~~~~~~~~~~~~~~
+
+The full-line code is a single-device-correcting code over GF(2^64) with the
+field polynomial p(x) = x^64 + x^4 + x^3 + x + 1. Bit *n* of a symbol is the
+coefficient of x^n, and a = x. Multiplying by a^d for *d* up to 8 is a shift
+with a few XORs per bit, so the code costs about 1,500 cells each way.
+
+The check symbols are P on device 8 and Q on device 9:
+
+- P = D0 ^ D1 ^ ... ^ D7
+- Q = D0 ^ a·D1 ^ a^2·D2 ^ ... ^ a^7·D7
+
+where D\ *d* is data symbol *d*. The parity-check column of data symbol *d*
+is therefore (1, a^d), that of P is (1, 0) and that of Q is (0, 1). For a
+received line, S_P is the received P
+XOR the P computed from the received data, and S_Q likewise for Q.
+
+.. list-table:: Full-line decode
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Syndromes
+     - Action
+     - Status
+     - Position
+   * - S_P = 0, S_Q = 0
+     - None
+     - clean
+     -
+   * - S_P ≠ 0, S_Q = a^d·S_P for one *d* in 0 to 7
+     - Data symbol *d* XOR S_P
+     - corrected
+     - *d*
+   * - S_P ≠ 0, S_Q = 0
+     - None (P was wrong)
+     - corrected
+     - 8
+   * - S_P = 0, S_Q ≠ 0
+     - None (Q was wrong)
+     - corrected
+     - 9
+   * - Any other
+     - None
+     - uncorrectable
+     - 127
+
+Sector code
+~~~~~~~~~~~
+
+Sector mode gives each sector a single-byte-correcting, double-byte-detecting
+code over GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D)
+and b = x (0x02), which is primitive. Data byte *j* (0 to 15) of sector *s* is
+scheduler byte 16\ *s*\ +\ *j*. Its parity-check column is
+(1, b^j, b^2j, b^3j), and the four check bytes have unit columns. Every three
+of these 20 columns are independent, so one byte error is corrected and any
+two are detected. A failed device hits two bytes of every sector and is
+detected.
+
+Check byte *c* (0 to 3) of sector *s* is check_c = XOR over *j* of
+b^(c·j)·byte_j. It is carried by device 8 + *c*/2 under the same byte-to-beat
+rule as data, with *h* = *c* mod 2, so its low nibble is in beat
+4\ *s*\ +2(*c* mod 2) and its high nibble in the beat after. The syndrome S_c
+is the received check_c XOR the check_c computed from the received data.
+
+.. list-table:: Sector decode, for each sector
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Syndromes
+     - Action
+     - Sector status
+     - Position
+   * - All four zero
+     - None
+     - clean
+     -
+   * - S_0 ≠ 0 and S_c = b^(c·j)·S_0 for *c* = 1, 2, 3 and one *j*
+     - Byte *j* XOR S_0
+     - corrected
+     - 16\ *s*\ +\ *j*
+   * - Exactly one S_c non-zero
+     - None (check byte *c* was wrong)
+     - corrected
+     - 64+4\ *s*\ +\ *c*
+   * - Any other
+     - None
+     - uncorrectable
+     - 127
+
+The line's status in sector mode is uncorrectable if any sector is, else
+corrected if any sector is, else clean. Each correctable sector is corrected
+even when another sector of the line is uncorrectable, and an uncorrectable
+sector is returned and merged as received. This matters for an RMW, because a
+touched sector that kept a known error would otherwise be encoded afresh over
+it. The reported position is that of the lowest-numbered corrected sector, or
+127 for an uncorrectable line.
+
+Poison
+~~~~~~
+
+An RMW whose old line is uncorrectable writes poison, so that a later read
+still reports the line as uncorrectable. Poison is added to the checks of the
+merged line when it is encoded, and the data is written as merged. The values
+are E64 = 64'hA5A5_A5A5_A5A5_A5A5 and E8 = 8'hA5.
+
+.. list-table:: Poison added to the checks
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - When
+     - Added
+   * - Full-line
+     - The old line is uncorrectable
+     - P ^= E64, Q ^= a^8·E64 = 64'hA5A5_A5A5_A5A5_AB97
+   * - Sector
+     - A touched sector was uncorrectable and its mask is not all ones
+     - check_c ^= b^(16c)·E8, which is 8'hA5, 8'hDD, 8'hAC and 8'hCB for
+       *c* = 0 to 3
+
+Neither pattern matches a correctable syndrome. Full-line poison gives
+S_Q = a^8·S_P, and a^8 differs from a^0 to a^7. Sector poison gives the column
+(1, b^16, b^32, b^48), and since b has order 255, b^16 is none of b^0 to b^15,
+so the column is a multiple of no data column and of no unit column.
+
+Mode mismatch
+~~~~~~~~~~~~~
+
+A line whose syndrome in its region's mode is non-zero, while its syndrome in
+the other mode is zero, was written before the region's mode changed. For
+sector mode a zero syndrome means all four sectors are zero. The rule is
+applied before any correction. Such a line is returned as clean data, is not
+reported, and is merged as clean data. An RMW that decoded its old line
+through this rule writes the whole line in the region's mode, all four sectors
+in sector mode, so no line is ever left with sectors in two codes.
+
+The rule is safe because a line in the right mode that has an error shows a
+zero syndrome in the other mode only if the received 640 bits are also a
+codeword of the other code, which needs all 128 check bits to agree. The
+chance is below 2^-100. Note that a line still in the old code that also has an
+error is decoded in the region's mode and normally reports uncorrectable, so
+conversion should not be postponed in a region that sees errors.
+
+Request handling
+----------------
+
+Every request is looked up in the mode table of its partition. The region is
+line address bits 28:15, so each partition's table covers 32 GB of its
+sub-channel, and a line at or above 32 GB always uses full-line mode. The kind
+of a request follows from the lookup and the byte mask.
+
+.. list-table:: Request kinds
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Request
+     - Full-line region
+     - Sector region
+   * - Read
+     - One DFI read, decoded, one response
+     - As full-line
+   * - Write, mask all ones
+     - Encoded, all 16 beats written
+     - Encoded, all 16 beats written
+   * - Write, mask all zeros
+     - Accepted and discarded
+     - Accepted and discarded
+   * - Write, each sector's mask all ones or all zeros
+     - RMW
+     - Sector write. No read. Encoded, and the beats of the other sectors
+       masked.
+   * - Any other write
+     - RMW. All 16 beats written.
+     - RMW. Only the touched sectors written, or all four after a mismatch.
+
+An RMW takes a tracker entry and a write buffer slot, and sends a DFI read of
+the line. The old line is decoded in the region's mode, the new bytes are
+merged over the corrected old bytes, and the merged line is encoded and
+written. A sector is touched when any bit of its mask is set. In sector mode a
+touched sector whose old contents were uncorrectable gets sector poison unless
+its mask is all ones, in which case it is encoded afresh. A sector that the
+RMW does not touch keeps its beats masked, so a bad sector elsewhere in the
+line is left for a later repair. In full-line mode an RMW whose old line was
+uncorrectable writes full-line poison.
+
+Full writes, sector writes and RMWs each take a write buffer slot, and reads
+take none. A request that needs a slot, a tracker entry or room in the
+read-return queue waits at the head of the intake until one is free. Writes
+are posted, and only reads get a response.
+
+DFI commands go out in request order, except that an RMW's write goes out
+when its merged line is ready. A request whose line matches a live tracker
+entry, or the entry allocated in the cycle before, waits at the head of the
+intake until that entry retires, so the later request always sees the merged
+line. The entry retires when the RMW's write command is accepted. The hazard
+decision compares the 34-bit line address with every entry in one cycle.
+
+Mode changes
+------------
+
+Software sets a region's mode through the MODE_TABLE register over the ring.
+Each 32-bit register write is a read-modify-write of the 64-bit table word,
+which keeps the macro for two cycles while lookups wait. A mode change applies
+to requests looked up after the table write, and each request keeps the mode
+it looked up until it finishes.
+
+After a change, you convert the region by reading and writing back each line
+with a full mask. The mismatch rule keeps every line readable until then. A
+sub-line RMW on an old-code line also converts it, because it writes the whole
+line.
+
+One case is not covered by the rule. A sector write sends no read, so a
+sector write to a line still in full-line code writes its own sectors in
+sector code and leaves the other sectors in full-line code. The line then has
+neither syndrome zero and reads as uncorrectable. You must therefore convert a
+region before you send it sector-aligned sub-line writes.
+
+Units
+-----
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Function
+   * - ``req_intake``, ``rmw_tracker``
+     - Skid buffer on the scheduler port, mode lookup, classification, hazard
+       check, DFI command order. ``TRACKER_DEPTH`` entries (16 planned, 8 to
+       32 accepted).
+   * - ``mode_table``
+     - One ``fakeram_256x64`` holding one bit per region, register access and
+       the sweep after reset
+   * - ``write_buffer``
+     - Nine ``fakeregfile_64x64`` macros holding 64 lines of 512 data bits and
+       64 mask bits, with a free list
+   * - ``rmw_pipe``
+     - One check generator for both codes (``check_generator``), syndrome
+       decode (``syndrome_decoder``), correction and byte merge
+       (``line_corrector``) and encode
+   * - ``dfi_gearbox``
+     - 1:4 gearbox moving 320 bits each way per cycle, read-return queue,
+       write data halves and beat masks
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Function
+   * - ``ring_node``
+     - Takes ring requests for this block, returns responses on the ring
+   * - ``reg_bus``
+     - Request and acknowledge handshake from ``ring_clk`` to ``clk``, and a
+       registered bus to the eight partitions
+   * - ``error_log``
+     - 16 entries in arrival order with a lost-event counter
+   * - ``jtag_tap``
+     - IEEE 1149.1 controller with a 4-bit IR
+   * - ``mbist_ctrl``
+     - March C- on all 80 macros, started from the TAP
+
+Code modules
+~~~~~~~~~~~~
+
+The package ``ecc_code_pkg`` holds the code constants (polynomials, E64 and
+E8) and the wiring functions ``line_data`` (640-bit line to 512 data bits),
+``line_checks`` (line to dev89 checks) and ``make_line`` (data and checks to
+line). Three combinational modules carry the codes, and ``rmw_pipe`` registers
+between them: the syndromes in cycle 2, the decoder outputs in cycle 3 and the
+corrector outputs with the merge in cycle 4. Every check vector below is in
+dev89 form.
+
+.. list-table:: ``check_generator``
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``data``
+     - in
+     - 512
+     - Line data
+   * - ``full_check``
+     - out
+     - 128
+     - P and Q of the full-line code
+   * - ``sector_check``
+     - out
+     - 128
+     - Check bytes of all four sectors
+   * - ``full_poison``
+     - out
+     - 128
+     - Constant (E64, a^8·E64)
+   * - ``sector_poison``
+     - out
+     - 128
+     - Constant b^(16c)·E8 in every check byte of every sector
+
+The syndromes are the received checks XOR the generated checks.
+
+.. list-table:: ``syndrome_decoder``
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``full_syndrome``, ``sector_syndrome``
+     - in
+     - 128 each
+     - Syndromes of both codes
+   * - ``full_zero``
+     - out
+     - 1
+     - S_P and S_Q are zero
+   * - ``full_uncorrectable``
+     - out
+     - 1
+     - Full-line decode finds no correctable pattern
+   * - ``full_device``
+     - out
+     - 10
+     - One-hot, the device to correct (0 to 9)
+   * - ``full_error``
+     - out
+     - 64
+     - S_P, or S_Q for a device 9 error
+   * - ``sector_zero``
+     - out
+     - 4
+     - Sector *s* syndrome is zero
+   * - ``sector_uncorrectable``
+     - out
+     - 4
+     - Sector *s* is uncorrectable
+   * - ``sector_byte``
+     - out
+     - 64
+     - One-hot per sector, bit 16\ *s*\ +\ *j* for data byte *j* of sector *s*
+   * - ``sector_check_byte``
+     - out
+     - 16
+     - One-hot per sector, bit 4\ *s*\ +\ *c* for check byte *c*
+   * - ``sector_error``
+     - out
+     - 32
+     - S_0 of sector *s* (or its non-zero S_c for a check byte) on bits
+       8\ *s*\ +7 to 8\ *s*
+
+.. list-table:: ``line_corrector``
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mode``
+     - in
+     - 1
+     - Region mode (0 full-line, 1 sector)
+   * - decoder outputs
+     - in
+     -
+     - Every ``syndrome_decoder`` output, registered
+   * - ``data_xor``
+     - out
+     - 512
+     - XOR onto the received data. Full-line mode: the correction, zero when
+       uncorrectable. Sector mode: the correction of every correctable sector,
+       zero in uncorrectable sectors. Zero on a mismatch.
+   * - ``status``
+     - out
+     - 2
+     - 00 clean, 01 corrected, 10 uncorrectable, after the mismatch rule
+   * - ``mismatch``
+     - out
+     - 1
+     - The line was decoded through the mode-mismatch rule
+   * - ``sector_bad``
+     - out
+     - 4
+     - Sector mode: sectors whose old contents were uncorrectable, zero on a
+       mismatch
+   * - ``position``
+     - out
+     - 7
+     - As ``err_position``
+   * - ``report``
+     - out
+     - 1
+     - Status is corrected or uncorrectable
+
+Pipeline
+--------
+
+Read path
+~~~~~~~~~
+
+The pipeline accepts one line per cycle, either a line from DFI to decode or a
+line to encode. The check generator computes both codes' checks of the data
+devices in one cycle on the whole line, and the mode selects which are used.
+Encoding writes the checks into devices 8 and 9, and decoding XORs them with
+the received checks to form the syndromes.
+
+.. list-table:: Read path (cycle 0 is the edge that samples the first half)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - First half (beats 0 to 7) captured. For an RMW, its write buffer slot
+       is read.
+   * - 1
+     - Second half captured
+   * - 2
+     - Check generator on the whole line, syndromes of both codes registered
+   * - 3
+     - Error location registered
+   * - 4
+     - Correction, status and response registered. For an RMW, the new bytes
+       are merged here.
+   * - 5
+     - ``sch_rsp_valid`` at the port. For an RMW, the merged line is in the
+       check generator.
+
+The limit is 7 cycles, so two cycles are left for timing fixes. Reads are not
+scrubbed.
+
+Encode slot
+~~~~~~~~~~~
+
+A line uses the generator in exactly one cycle. Read data arrives at most
+every other cycle, so a read stream leaves every other cycle free for
+encoding. The generator serves, in order of priority, the decode of an
+arriving line, which cannot wait, then a merged RMW line, then a line read
+from the write buffer (a full write, a sector write or an RMW written back
+there). Decodes are at least two cycles apart, so a merged line waits at most
+one cycle in its register, and two merged lines never want the same cycle.
+
+The write buffer's read port is given first to the slot read of an arriving
+RMW line, for the same reason.
+
+RMW flow
+~~~~~~~~
+
+.. list-table:: RMW, cycles from the acceptance of its DFI read (70-cycle DFI)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - -2
+     - Request accepted on the scheduler port
+   * - -1
+     - Mode looked up, hazard check passed, tracker entry and slot allocated,
+       new bytes and mask written into the slot
+   * - 0
+     - DFI read accepted
+   * - 70
+     - Old line's first half captured, slot read
+   * - 72 to 74
+     - Decode as the read path, merge in cycle 74
+   * - 75
+     - Merged line encoded (76 if a decode holds the generator)
+   * - 76
+     - Write command presented with its first half. The entry retires when it
+       is accepted.
+   * - 77
+     - Second half
+
+The entry lives about 78 cycles, inside the 80-cycle budget that the
+throughput figure needs. The RTL can move a step by a cycle as long as the
+budget holds.
+
+When the write cannot go out in the cycle it is presented (for example while
+``dfi_cmd_ready`` is low), the merged line is written back into its own slot
+with a full mask. This write takes the write buffer's write port ahead of the
+intake. The tracker entry stays live and keeps what the later encode needs:
+the mode, the poison flags and the sectors to write. The write then goes out
+from the slot like a full write, with poison and sector masks applied again,
+and the entry retires when that command is accepted. Without the write-back,
+16 merged lines could arrive with nowhere to wait, since read data cannot be
+stalled.
+
+Throughput
+----------
+
+A line occupies its data bus for two cycles, so the gearbox presents a command
+no sooner than two cycles after the last accepted command in the same
+direction. With strictly alternating reads and full writes, a read and a write
+go out in turn, one command per cycle. Both data buses are then full, and the
+generator decodes in one cycle and encodes in the next, so the pipeline passes
+one line per cycle, 1,000 per 1,000 cycles. The required 950 leaves 5% for the
+start of the stream and the edges of the window. A random mix averages about
+667, because two commands in the same direction must be two cycles apart, so
+the figure is defined on the alternating stream only.
+
+An RMW holds its tracker entry for one loop of at most 80 cycles, from
+allocation through the DFI read (70 cycles to the first half) and the pipeline
+to the acceptance of its write. With 16 entries that gives 16 / 80 = 0.2 RMWs
+per cycle, one sub-line write every five cycles, or 200 per 1,000 cycles. The
+rate scales with the depth, so 32 entries give 400, under the ceiling of 500
+set by one read and one write per RMW at two cycles each.
+
+Every DFI read in flight holds a read-return queue entry (address, tag, mode
+and kind, but no data). At one read every two cycles and an 80-cycle round
+trip, 40 reads are in flight, so the queue holds 48 entries, which covers a
+round trip of up to 96 cycles. The partition sends no read while the queue is
+full.
+
+Clocks and clocking
+-------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Domain
+   * - ``clk``
+     - 0.937 ns
+     - 28 ps setup, 8 ps hold
+     - Partitions, core side of ``reg_bus``, ``error_log``, ``mbist_ctrl``
+   * - ``ring_clk``
+     - 4 ns
+     - 3% setup (120 ps)
+     - ``ring_node``, ring side of ``reg_bus``
+   * - ``tck``
+     - 20 ns
+     - 3% setup (600 ps)
+     - ``jtag_tap``
+
+The three clocks are asynchronous to each other. Every crossing uses the
+two-flop synchronizer wrapper (``sync_2ff``) or a four-phase handshake whose
+data is held stable while the request is up. The register bus crosses from
+``ring_clk`` to ``clk`` by handshake. The BIST start crosses from ``tck`` to
+``clk`` by a four-phase handshake, so that a TAP reset cannot fake a start,
+and the done flag returns through a synchronizer. Each clock comes from the input port of
+the same name.
+
+``clk`` reaches the partitions through a balanced trunk along the north strip,
+with equal wire length to each partition's clock pin. The top's registers that
+exchange data with the partitions are balanced to the partitions' clock-pin
+latency plus their internal insertion delay, which the partition abstract
+gives. The at-speed register, error and BIST buses then need few hold buffers.
+``ring_clk`` and ``tck`` stay in the west zone. Clock gates use the ICG cell
+behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Timing is closed in four modes: ``func``, ``shift`` (scan shift at 10 ns on
+``clk`` and ``ring_clk``), ``capture`` (at-speed capture) and ``bist`` (memory
+BIST at the core clock). Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and
+hold at SS and FF.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table:: Port timing budgets
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Ports
+     - Delay
+     - Modes
+     - Time left inside the block
+   * - ``sch*``
+     - 375 ps
+     - func, capture, bist
+     - 937 - 375 - 28 = 534 ps
+   * - ``dfi*``
+     - 420 ps
+     - func, capture, bist
+     - 937 - 420 - 28 = 489 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2 ns
+     - func, capture, bist
+     - 4 - 2 - 0.12 = 1.88 ns
+   * - ``tms``, ``tdi``
+     - 10 ns
+     - every mode
+     - 20 - 10 - 0.6 = 9.4 ns
+   * - ``tdo``, ``tdo_en``
+     - 10 ns from the falling edge
+     - every mode
+     - 20 - 10 - 0.6 = 9.4 ns
+
+The budgets hold for every path from a pin to the first register and from the
+last register to a pin, so the skid buffer, the response registers, the DFI
+command and data registers and the read capture registers sit at their pins,
+and no path runs from an input to an output. ``tdo`` and ``tdo_en`` change on
+the falling edge of ``tck``, so their output delay counts from that edge.
+Counted from the rising edge, the same 10 ns would leave about -0.6 ns.
+
+Resets
+------
+
+Flops use synchronous resets, because ASAP7 has no scan flop with an
+asynchronous reset. Each reset pin drives a two-flop reset synchronizer
+(``reset_sync``) in its own clock, and ``test_mode`` bypasses it so that the
+tester controls reset. The synchronized core reset reaches the partitions
+through 16 register stages, and each partition registers its ``rst_n`` once
+more. The TAP's flops keep the asynchronous reset on ``trst_n`` that
+IEEE 1149.1 requires and are not scanned.
+
+A core reset clears the pipeline, the tracker, the queues and the free list,
+and then sweeps the mode table to full-line mode in 256 cycles, one word per
+cycle, while ``sch_req_ready`` stays low. What each reset clears and keeps,
+what the ports do and the minimum lengths are given in the interface chapter,
+section Resets.
+
+Scan and BIST
+-------------
+
+Scan uses the kit's SDFH flops. Each partition has 16 chains on its own
+``scan_in`` and ``scan_out`` pins, and the top has 4, with chain lengths within
+1% of each other at each level. A lockup latch (DLLx1) is placed wherever a
+chain passes from one clock tree to another, which includes every chain that
+enters or leaves a partition. At the block, ``scan_in`` and ``scan_out`` bits
+16\ *p* to 16\ *p*\ +15 belong to partition *p* and bits 128 to 131 to the
+top. The chain lengths are not yet measured. They follow from the flop count
+of the first synthesis.
+
+The BIST controller broadcasts one registered operation per cycle (operation,
+address, background and polarity) to every partition, and each partition
+applies it to its ten macros and compares the read data. The March C- runs on
+addresses 0 to 255 for each of the four backgrounds, one operation per cycle:
+
+#. ascending, write 0
+#. ascending, read 0 then write 1
+#. ascending, read 1 then write 0
+#. descending, read 0 then write 1
+#. descending, read 1 then write 0
+#. ascending, read 0
+
+Here 0 stands for the background and 1 for its inverse. That is 10 operations
+per address, and 10 × 256 × 4 = 10,240 cycles, plus the drain of the
+partitions and the last compares, a few tens of cycles when the block starts
+idle. This is about half the 20,000-cycle limit. The register files have 64
+words and ignore the operations above address 63, which still take their
+cycles. The four backgrounds alternate bits at distances 1, 2 and 4.
+
+When BIST starts, the controller clears its result and raises
+``bist_active`` to every partition, which drops ``sch_req_ready``. The first
+operation waits until every partition's ``bist_idle``, registered through the
+same bus stages, is high. After the last operation the controller waits for
+the last compares to return, sets done with pass meaning no fail bit, and
+drops ``bist_active``. BIST destroys memory contents,
+so the partitions stay locked until a core reset, which sweeps the mode table
+again. The result (done, pass and the 80-bit fail map) is copied into the
+TAP's status register, which only ``trst_n`` and the next start clear, so it
+is still readable after that core reset. A drain that waits on a long stretch
+of ``dfi_cmd_ready`` low is outside the 20,000-cycle figure, which is measured
+on an idle start.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The macro sizes come from the kit's LEF files. The ``fakeram_256x64`` is
+16.72 um wide and 42.0 um tall, and each ``fakeregfile_64x64`` is 8.36 um by
+28.0 um. Both have every signal pin on their west edge and obstructions up to
+M4. Ten macros in one row would be 92 um wide before pin channels and 117 um
+with them, which does not fit, so they form a band of two rows across the
+middle of the partition:
+
+- The north row holds the mode-table RAM and four register files, 50.2 um of
+  macros.
+- The south row holds five register files, 41.8 um of macros.
+
+Each row is built from face-to-face pairs (one macro mirrored) that share a pin
+channel of at least 5 um for access and hold buffers. Five macros need three
+channels, so the rows are about 65 um and 57 um wide. The band is
+42 + 28 + 2 = 72 um tall, with a 2 um gap between the rows. The 512-bit
+response and the 576-bit write buffer read data cross the band on M5 and M6,
+above the macro obstructions.
+
+The intake, tracker and response registers sit north of the band. The merge
+stage sits beside the write buffer, and the check generator, decoder and
+gearbox sit south of it, next to the DFI pins. Placement compares this
+arrangement with macros in columns along the west and east edges, and the
+choice follows congestion and timing.
+
+.. list-table:: Partition area at 54% utilization
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Outline, 105 um × 145 um
+     - 15,225 um²
+   * - Cells and macros at 54%
+     - 8,222 um²
+   * - Macros, 702 + 9 × 234
+     - 2,809 um²
+   * - Left for standard cells
+     - 5,413 um²
+   * - Flops the plan names (pipeline stages, read-return queue, skid buffer,
+       tracker), about 7,400 SDFHx1 at 0.36 um² each
+     - about 2,700 um²
+
+The utilization counts cells and macros. The outline is set from the first
+synthesis at 54%, and the cell count may come out above the 26,000 estimate.
+The figures above are estimates until that synthesis, and if the count is off
+the outline changes, with neither padding nor cut function.
+
+The scheduler, register, error and BIST pins are on the north edge, about
+1,290 signal pins over 105 um. M5 alone offers 2,187 tracks there (48 nm
+pitch), so the pins take 59% of them, and M3 (36 nm pitch) adds 2,916 tracks
+if pin spacing needs them. The DFI and scan pins (719) are on the south edge.
+Pins are spread over the columns where their bits are used. The partition
+routes M1 to M6.
+
+Block
+~~~~~
+
+The partitions sit in one row along the south edge, ``u_part0`` in the west,
+with 10 um channels for repeaters and bus registers (the limit is 12 um). The
+other zones are:
+
+- A west zone about 45 um wide holds the TAP, the ring node, the register bus
+  root, the error log and the BIST controller, next to the TAP and ring-in
+  pins on the west edge.
+- A north strip about 30 um high carries the clock trunk, the register, error
+  and BIST buses (a register stage every two partitions) and the scheduler
+  buses, which drop straight from their north-edge pins to the partitions.
+- An east zone about 42 um wide holds the 40 × 40 um fuse keep-out in its
+  north corner and the ring-out drivers below it.
+
+.. list-table:: Block size
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - West zone, channel, 8 partitions, 7 channels, channel, east zone:
+       45 + 10 + 840 + 70 + 10 + 42
+     - 1,017 um
+   * - Width with the die margin at each end
+     - about 1,050 um
+   * - Height, partition plus north strip: 145 + 30
+     - 175 um
+
+The block is six times as wide as it is tall. The keep-out is 40 um tall,
+10 um more than the strip, which is why the east zone holds no partition.
+No cell, wire or power shape enters the keep-out, and partition 7's scheduler
+pins lie west of it.
+
+Every east-west wire of the top runs in the north strip on M4 and M6, because
+the partitions own M1 to M6 below. Register responses are OR-combined at each
+stage, since only one partition answers at a time, so about 600 wires cross
+the strip's west end. A 30 um strip offers 625 tracks on M4 (48 nm pitch) and
+468 on M6 (64 nm pitch), 1,093 in all. A 20 um strip would offer 728, fewer
+than the 822 wires before the OR-combining. The strip's height is confirmed by
+a global route of the top floorplan. The top routes signals up to M7, and M8
+and M9 carry the power mesh.
+
+Power grid and IR drop
+----------------------
+
+The static IR-drop limit is 3% per rail at 1.25 times the workload's power.
+Static drop scales with current, so the limit is 3 / 1.25 = 2.4% at the
+workload's power. The drops of the two levels add, and the limit is divided as
+2.0% for the top grid and 0.4% inside a partition.
+
+The partition is fed over M6 straps across its whole area, so its own drop is
+small. The top's current runs through the thin M8 and M9 mesh from bumps on a
+50 um grid, at an estimated 2.5 to 3 W/mm², which is why the top takes the
+larger part. The workload is full read and write traffic with a quarter of the
+writes sub-line. The macros take 2.0 mW each for the 256x64 RAM and 1.2 mW
+each for the 64x64 register files, 8 × (2.0 + 9 × 1.2) = 102.4 mW for the
+block. The logic power is not yet measured. It comes from the activity of the
+testbench's sustained-workload run.
+
+RTL and verification
+--------------------
+
+The RTL is SystemVerilog, hand-written, one module per file and one statement
+per line. It uses synchronous resets only (the TAP's ``trst_n`` excepted), and
+no system tasks, initial blocks, translate pragmas or tool-specific
+conditionals. Every SRAM, clock gate and synchronizer is instantiated through
+its wrapper in ``rtl/common`` (``ram_256x64``, ``regfile_64x64``,
+``clock_gate``, ``sync_2ff``, ``reset_sync``, and ``bist_collar`` for the BIST
+compare). Verilator 5 (``--binary --timing``) and Yosys with ``read_slang``
+must both accept every file. The simulation models of the two macros in
+``sim`` have the LEF's pins.
+
+The Python reference model in ``model`` gives the expected data, checks and
+status of every request, and the two Murphi models of the ordering rules sit
+in ``model/murphi``. The testbenches ``ecc_part_tb`` and ``darwen_ecc_tb`` in
+``tb`` are written from this specification. Generated test inputs are kept in
+``tests/cases`` with their generator.
+
+Flow
+----
+
+The flow is the project's own Tcl library with setup, floorplan, power,
+placement, clock, routing and ECO files for each level, driven by make. The
+partition is built first, and its abstract (LEF, and Liberty for each corner)
+is used by the top. Flat timing across both levels is checked by a script of
+the project. SLVT cells are kept at or below 28% of cells.
