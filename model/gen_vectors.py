@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+# Code and merge vector generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import darwen_model as m  # noqa: E402
+
+SEED = 2026
+
+CODE_CLASSES = {
+    0x00: "clean line in its own mode",
+    0x01: "full-line, one device in error",
+    0x02: "full-line, two devices in error",
+    0x03: "sector, one data byte in error",
+    0x04: "sector, one check byte in error",
+    0x05: "sector, one byte in error in several sectors",
+    0x06: "sector, two bytes in error in one sector",
+    0x07: "sector, one device failed",
+    0x08: "full-line poison",
+    0x09: "sector poison",
+    0x0A: "sector poison and one byte in error",
+    0x0B: "written full-line, read in a sector region",
+    0x0C: "written in sector mode, read in a full-line region",
+    0x0D: "written in the other mode, with an error",
+    0x0E: "all-zero line",
+}
+
+MERGE_CLASSES = {
+    0x20: "clean old line",
+    0x21: "old line corrected",
+    0x22: "full-line, old line uncorrectable",
+    0x23: "sector, uncorrectable sector partly covered",
+    0x24: "sector, uncorrectable sector fully covered or untouched",
+    0x25: "old line in the other mode",
+}
+
+
+def header(kind, mode, result):
+    flags = (1 if result.mismatch else 0) | (2 if result.status != m.CLEAN else 0)
+    position = m.error_position(result) if result.status != m.CLEAN else 0
+    return (kind << 24) | (mode << 20) | (result.status << 16) | (position << 8) | (flags << 4) | result.sector_bad
+
+
+def sector_byte_error(sector, place, value):
+    if place < 16:
+        return m.byte_mask_line(16 * sector + place, value)
+    return m.check_byte_mask_line(sector, place - 16, value)
+
+
+def code_cases(rng):
+    cases = []
+
+    def add(kind, mode, data, line, error):
+        cases.append((kind, mode, data, line, error))
+
+    # Clean lines and the all-zero line
+    for mode in (m.FULL, m.SECTOR):
+        for _ in range(6):
+            data = rng.getrandbits(512)
+            add(0x00, mode, data, m.encode(data, mode), 0)
+        add(0x0E, mode, 0, m.encode(0, mode), 0)
+
+    # Full-line single device, every device, one bit and a whole symbol
+    for device in range(10):
+        for value in (1 << rng.randrange(64), rng.getrandbits(64) | 1, rng.getrandbits(64) | 1 << 63, m.MASK64):
+            data = rng.getrandbits(512)
+            add(0x01, m.FULL, data, m.encode(data, m.FULL), m.device_symbol_to_line(value, device))
+
+    # Full-line two devices
+    for _ in range(16):
+        first, second = rng.sample(range(10), 2)
+        data = rng.getrandbits(512)
+        error = m.device_symbol_to_line(rng.getrandbits(64) | 1, first) ^ m.device_symbol_to_line(rng.getrandbits(64) | 2, second)
+        add(0x02, m.FULL, data, m.encode(data, m.FULL), error)
+
+    # Sector single data byte, first, last and random places in every sector
+    for sector in range(4):
+        for place in (0, 15) + tuple(rng.randrange(1, 15) for _ in range(4)):
+            data = rng.getrandbits(512)
+            add(0x03, m.SECTOR, data, m.encode(data, m.SECTOR), sector_byte_error(sector, place, rng.randrange(1, 256)))
+
+    # Sector single check byte, every check byte
+    for sector in range(4):
+        for check in range(4):
+            data = rng.getrandbits(512)
+            add(0x04, m.SECTOR, data, m.encode(data, m.SECTOR), sector_byte_error(sector, 16 + check, rng.randrange(1, 256)))
+
+    # One byte in several sectors
+    for _ in range(12):
+        data = rng.getrandbits(512)
+        error = 0
+        for sector in rng.sample(range(4), rng.randrange(2, 5)):
+            error ^= sector_byte_error(sector, rng.randrange(20), rng.randrange(1, 256))
+        add(0x05, m.SECTOR, data, m.encode(data, m.SECTOR), error)
+
+    # Two bytes in one sector, data and check places mixed
+    for sector in range(4):
+        for first, second in ((0, 1), (rng.randrange(16), 16 + rng.randrange(4)), (16, 19), tuple(rng.sample(range(16), 2)), tuple(rng.sample(range(20), 2))):
+            data = rng.getrandbits(512)
+            error = sector_byte_error(sector, first, rng.randrange(1, 256)) ^ sector_byte_error(sector, second, rng.randrange(1, 256))
+            add(0x06, m.SECTOR, data, m.encode(data, m.SECTOR), error)
+
+    # Failed device in sector mode
+    for device in (0, 3, 7, 8, 9):
+        data = rng.getrandbits(512)
+        add(0x07, m.SECTOR, data, m.encode(data, m.SECTOR), m.device_symbol_to_line(m.MASK64, device))
+
+    # Poison
+    for _ in range(6):
+        data = rng.getrandbits(512)
+        add(0x08, m.FULL, data, m.make_line(data, m.full_check(data) ^ m.FULL_POISON), 0)
+    for sectors in (0b0001, 0b0010, 0b0100, 0b1000, 0b0101, 0b1111):
+        data = rng.getrandbits(512)
+        chosen = {s for s in range(4) if (sectors >> s) & 1}
+        add(0x09, m.SECTOR, data, m.make_line(data, m.sector_check(data) ^ m.sector_poison(chosen)), 0)
+    for _ in range(6):
+        data = rng.getrandbits(512)
+        sector = rng.randrange(4)
+        line = m.make_line(data, m.sector_check(data) ^ m.sector_poison({sector}))
+        add(0x0A, m.SECTOR, data, line, sector_byte_error(sector, rng.randrange(20), rng.randrange(1, 256)))
+
+    # Mode mismatch both ways, then with an error
+    for _ in range(8):
+        data = rng.getrandbits(512)
+        add(0x0B, m.SECTOR, data, m.encode(data, m.FULL), 0)
+        data = rng.getrandbits(512)
+        add(0x0C, m.FULL, data, m.encode(data, m.SECTOR), 0)
+    for _ in range(3):
+        data = rng.getrandbits(512)
+        add(0x0D, m.SECTOR, data, m.encode(data, m.FULL), m.device_symbol_to_line(rng.getrandbits(64) | 1, rng.randrange(10)))
+        data = rng.getrandbits(512)
+        add(0x0D, m.FULL, data, m.encode(data, m.SECTOR), sector_byte_error(rng.randrange(4), rng.randrange(20), rng.randrange(1, 256)))
+    return cases
+
+
+def merge_cases(rng):
+    cases = []
+
+    def masks():
+        return [rng.getrandbits(64), 1 << rng.randrange(64), 0xFFFF << (16 * rng.randrange(4)) | 1 << rng.randrange(64),
+                0x00FF << (16 * rng.randrange(4))]
+
+    for mode in (m.FULL, m.SECTOR):
+        # Clean and corrected old lines
+        for mask in masks():
+            old = rng.getrandbits(512)
+            cases.append((0x20, mode, mask, rng.getrandbits(512), m.encode(old, mode)))
+        for mask in masks():
+            old = rng.getrandbits(512)
+            error = sector_byte_error(rng.randrange(4), rng.randrange(20), rng.randrange(1, 256))
+            cases.append((0x21, mode, mask, rng.getrandbits(512), m.encode(old, mode) ^ error))
+
+        # Old line in the other code
+        for mask in masks()[:2]:
+            old = rng.getrandbits(512)
+            cases.append((0x25, mode, mask, rng.getrandbits(512), m.encode(old, 1 - mode)))
+
+    # Full-line uncorrectable old line
+    for mask in masks():
+        old = rng.getrandbits(512)
+        error = m.device_symbol_to_line(rng.getrandbits(64) | 1, 2) ^ m.device_symbol_to_line(rng.getrandbits(64) | 1, 5)
+        cases.append((0x22, m.FULL, mask, rng.getrandbits(512), m.encode(old, m.FULL) ^ error))
+
+    # Sector mode with an uncorrectable sector
+    for bad in range(4):
+        old = rng.getrandbits(512)
+        error = sector_byte_error(bad, 2, 0x3C) ^ sector_byte_error(bad, 11, 0x81)
+        partly = (0x0F00 << (16 * bad)) | (0xFFFF << (16 * ((bad + 1) % 4)))
+        cases.append((0x23, m.SECTOR, partly, rng.getrandbits(512), m.encode(old, m.SECTOR) ^ error))
+        covered = (0xFFFF << (16 * bad)) | (0x0001 << (16 * ((bad + 2) % 4)))
+        cases.append((0x24, m.SECTOR, covered, rng.getrandbits(512), m.encode(old, m.SECTOR) ^ error))
+        untouched = 0x0100 << (16 * ((bad + 3) % 4))
+        cases.append((0x24, m.SECTOR, untouched, rng.getrandbits(512), m.encode(old, m.SECTOR) ^ error))
+    return cases
+
+
+def written_beats(line, beat_mask):
+    result = 0
+    for beat in range(16):
+        if not (beat_mask >> beat) & 1:
+            result |= line & (0xFF_FFFF_FFFF << (40 * beat))
+    return result
+
+
+CODE_FORMAT = """\
+// Code vectors for the line decoder. Generated by model/gen_vectors.py
+// (make -f mk/model.mk model-vectors) from the reference model, seed {seed}. Do not edit.
+// One record per line, one {bits}-bit hex word, {count} records, for $readmemh:
+//   [2335:2328] class (the list below)
+//   [2327:2324] region mode (0 full-line, 1 sector)
+//   [2323:2320] expected status (0 clean, 1 corrected, 2 uncorrectable)
+//   [2319:2312] expected error position (0 when the status is clean)
+//   [2311:2308] bit 0 decoded through the mode-mismatch rule, bit 1 error report expected
+//   [2307:2304] expected uncorrectable sectors (sector mode, bit s = sector s)
+//   [2303:1792] data written, byte i in bits 8i+7:8i
+//   [1791:1152] line as written, 16 beats of 40 bits, beat k in bits 40k+39:40k of the field
+//   [1151:512]  error pattern, XORed onto the line before decode
+//   [511:0]     expected data after decode (uncorrected data when uncorrectable)
+// Classes:
+{classes}"""
+
+MERGE_FORMAT = """\
+// Read-modify-write merge vectors. Generated by model/gen_vectors.py
+// (make -f mk/model.mk model-vectors) from the reference model, seed {seed}. Do not edit.
+// One record per line, one {bits}-bit hex word, {count} records, for $readmemh:
+//   [1903:1896] class (the list below)
+//   [1895:1892] region mode (0 full-line, 1 sector)
+//   [1891:1888] old line status (0 clean, 1 corrected, 2 uncorrectable)
+//   [1887:1880] old line error position (0 when clean)
+//   [1879:1876] bit 0 old line decoded through the mode-mismatch rule, bit 1 error report expected
+//   [1875:1872] old line uncorrectable sectors (sector mode)
+//   [1871:1808] write byte mask, bit i = byte i
+//   [1807:1296] write data
+//   [1295:656]  old line as read from DFI, beat k in bits 40k+39:40k of the field
+//   [655:16]    line written to DFI, zero in beats that are not written
+//   [15:0]      beat mask of the write, bit k set = beat k not written (dfi_wrdata_mask)
+// Classes:
+{classes}"""
+
+
+def class_lines(classes):
+    return "".join(f"//   {kind:02x} {text}\n" for kind, text in classes.items())
+
+
+def write_code_vectors(path, cases):
+    rows = []
+    for kind, mode, data, line, error in cases:
+        result = m.decode(line ^ error, mode)
+        word = header(kind, mode, result)
+        for field, width in ((data, 512), (line, 640), (error, 640), (result.data, 512)):
+            word = (word << width) | field
+        rows.append(f"{word:0584x}\n")
+    with open(path, "w") as handle:
+        handle.write(CODE_FORMAT.format(seed=SEED, bits=2336, count=len(rows), classes=class_lines(CODE_CLASSES)))
+        handle.writelines(rows)
+    return len(rows)
+
+
+def write_merge_vectors(path, cases):
+    rows = []
+    for kind, mode, mask, data, old_line in cases:
+        line, beat_mask, old = m.rmw_merge(old_line, mode, data, mask)
+        word = header(kind, mode, old)
+        for field, width in ((mask, 64), (data, 512), (old_line, 640), (written_beats(line, beat_mask), 640), (beat_mask, 16)):
+            word = (word << width) | field
+        rows.append(f"{word:0476x}\n")
+    with open(path, "w") as handle:
+        handle.write(MERGE_FORMAT.format(seed=SEED, bits=1904, count=len(rows), classes=class_lines(MERGE_CLASSES)))
+        handle.writelines(rows)
+    return len(rows)
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    arguments = parser.parse_args()
+
+    rng = random.Random(SEED)
+    os.makedirs(arguments.out, exist_ok=True)
+    code_path = os.path.join(arguments.out, "code_vectors.hex")
+    merge_path = os.path.join(arguments.out, "merge_vectors.hex")
+    print(f"wrote {write_code_vectors(code_path, code_cases(rng))} records to {code_path}")
+    print(f"wrote {write_merge_vectors(merge_path, merge_cases(rng))} records to {merge_path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,388 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import argparse
+import importlib.util
+import itertools
+import os
+import random
+import sys
+
+
+def load_model(path):
+    spec = importlib.util.spec_from_file_location("darwen_model", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+        self.checks = 0
+
+    def expect(self, condition, message):
+        self.checks += 1
+        if not condition:
+            self.failures += 1
+            if self.failures <= 10:
+                print(f"  FAIL {message}")
+
+    def group(self, name, function, *args):
+        before = self.failures
+        count = self.checks
+        function(self, *args)
+        verdict = "ok" if self.failures == before else "FAILED"
+        print(f"{name}: {self.checks - count} checks, {verdict}", flush=True)
+
+
+# Field arithmetic by hand
+
+def known_answers(check, m):
+    # x^64 reduces to x^4 + x^3 + x + 1
+    check.expect(m.gf64_mul_alpha_power(1 << 63, 1) == 0x1B, "x^64 mod p")
+
+    # Byte 63 value 0x80 is device 7 symbol bit 63, so Q = x^70 = x^10 + x^9 + x^7 + x^6
+    parity, weighted = m.full_pq(0x80 << (8 * 63))
+    check.expect(parity == 1 << 63, "P of byte 63")
+    check.expect(weighted == 0x6C0, "Q of byte 63")
+
+    # Byte 2 value 1 is device 1 symbol bit 0
+    check.expect(m.full_pq(1 << 16) == (1, 2), "P and Q of byte 2")
+
+    # GF(2^8) with 0x11D gives b^8 = 0x1D, b^9 = 0x3A, b^16 = 0x4C
+    check.expect(m.beta(8) == 0x1D and m.beta(9) == 0x3A and m.beta(16) == 0x4C, "powers of b")
+    check.expect(m.sector_check_bytes(1 << (8 * 4))[0][2] == 0x1D, "check 2 of byte 4")
+    check.expect(m.sector_check_bytes(1 << (8 * 3))[0][3] == 0x3A, "check 3 of byte 3")
+    check.expect(m.SECTOR_POISON_BYTES[1] == m.gf8_mul(0xA5, 0x4C), "sector poison byte 1")
+
+    # Byte 16s+2d+h sits on device d in beats 4s+2h and 4s+2h+1, low nibble first
+    line = m.make_line(0xB7 << (8 * 37), 0)
+    check.expect(line == (0x7 << (40 * 10 + 8)) | (0xB << (40 * 11 + 8)), "byte 37 on device 2, beats 10 and 11")
+
+    # Check byte 3 of sector 1 sits on device 9 in beats 6 and 7
+    dev89 = m.sector_bytes_to_dev89([[0] * 4, [0, 0, 0, 0xC4], [0] * 4, [0] * 4])
+    check.expect(m.make_line(0, dev89) == (0x4 << (40 * 6 + 36)) | (0xC << (40 * 7 + 36)), "sector 1 check 3")
+
+
+def irreducible(check, m):
+    # Run Rabin's test on the degree-64 field polynomial
+    poly = m.FULL_POLY
+
+    def multiply(left, right):
+        product = 0
+        while right:
+            if right & 1:
+                product ^= left
+            right >>= 1
+            left <<= 1
+            if left >> 64:
+                left ^= poly
+        return product
+
+    def frobenius(value, times):
+        for _ in range(times):
+            value = multiply(value, value)
+        return value
+
+    def gcd(left, right):
+        while right:
+            while left and left.bit_length() >= right.bit_length():
+                left ^= right << (left.bit_length() - right.bit_length())
+            left, right = right, left
+        return left
+
+    check.expect(frobenius(2, 64) == 2, "x^(2^64) = x mod p")
+    check.expect(gcd(poly, frobenius(2, 32) ^ 2) == 1, "p has no factor of degree dividing 32")
+
+    # b must have order 255 in GF(2^8)
+    orders = [n for n in range(1, 256) if m.gf8_power(n) == 1]
+    check.expect(orders and orders[0] == 255, "b is primitive")
+
+
+# Code properties
+
+def full_single_device(check, m, rng):
+    for device in range(10):
+        values = [1 << bit for bit in range(64)] + [rng.getrandbits(64) or 1 for _ in range(40)]
+        for value in values:
+            data = rng.getrandbits(512)
+            line = m.encode(data, m.FULL) ^ m.device_symbol_to_line(value, device)
+            result = m.decode(line, m.FULL)
+            check.expect(result.status == m.CORRECTED and result.data == data and result.position == device,
+                         f"device {device} error {value:016x}: {result}")
+
+
+def full_double_device(check, m, rng):
+    for first, second in itertools.combinations(range(10), 2):
+        for _ in range(4):
+            data = rng.getrandbits(512)
+            error = (m.device_symbol_to_line(rng.getrandbits(64) or 1, first)
+                     ^ m.device_symbol_to_line(rng.getrandbits(64) or 1, second))
+            result = m.decode(m.encode(data, m.FULL) ^ error, m.FULL)
+            check.expect(result.status == m.UNCORRECTABLE and result.position == 127,
+                         f"devices {first} and {second}: {result}")
+
+
+def sector_single_byte(check, m, rng):
+    data = rng.getrandbits(512)
+    line = m.encode(data, m.SECTOR)
+    for index in range(64):
+        for value in range(1, 256):
+            result = m.decode(line ^ m.byte_mask_line(index, value), m.SECTOR)
+            check.expect(result.status == m.CORRECTED and result.data == data and result.position == index,
+                         f"byte {index} error {value:02x}: {result}")
+    for sector in range(4):
+        for number in range(4):
+            for value in range(1, 256):
+                result = m.decode(line ^ m.check_byte_mask_line(sector, number, value), m.SECTOR)
+                check.expect(result.status == m.CORRECTED and result.data == data
+                             and result.position == 64 + 4 * sector + number,
+                             f"sector {sector} check {number} error {value:02x}: {result}")
+
+
+def sector_one_byte_each(check, m, rng):
+    for _ in range(200):
+        data = rng.getrandbits(512)
+        sectors = [s for s in range(4) if rng.random() < 0.6] or [rng.randrange(4)]
+        error = 0
+        for sector in sectors:
+            error ^= m.byte_mask_line(16 * sector + rng.randrange(16), rng.randrange(1, 256))
+        result = m.decode(m.encode(data, m.SECTOR) ^ error, m.SECTOR)
+        check.expect(result.status == m.CORRECTED and result.data == data and result.position // 16 == sectors[0],
+                     f"single bytes in sectors {sectors}: {result}")
+
+
+def sector_byte_error(m, sector, place, value):
+    if place < 16:
+        return m.byte_mask_line(16 * sector + place, value)
+    return m.check_byte_mask_line(sector, place - 16, value)
+
+
+def sector_double_byte(check, m, rng):
+    for sector in range(4):
+        for first, second in itertools.combinations(range(20), 2):
+            for _ in range(3):
+                data = rng.getrandbits(512)
+                error = (sector_byte_error(m, sector, first, rng.randrange(1, 256))
+                         ^ sector_byte_error(m, sector, second, rng.randrange(1, 256)))
+                result = m.decode(m.encode(data, m.SECTOR) ^ error, m.SECTOR)
+                check.expect(result.status == m.UNCORRECTABLE and result.sector_bad == 1 << sector,
+                             f"sector {sector} places {first} and {second}: {result}")
+
+
+def sector_good_beside_bad(check, m, rng):
+    for _ in range(100):
+        data = rng.getrandbits(512)
+        bad, good = rng.sample(range(4), 2)
+        first, second = rng.sample(range(16), 2)
+        place = rng.randrange(16)
+        error = (m.byte_mask_line(16 * bad + first, rng.randrange(1, 256))
+                 ^ m.byte_mask_line(16 * bad + second, rng.randrange(1, 256))
+                 ^ m.byte_mask_line(16 * good + place, rng.randrange(1, 256)))
+        received = m.line_data(m.encode(data, m.SECTOR) ^ error)
+        result = m.decode(m.encode(data, m.SECTOR) ^ error, m.SECTOR)
+        bad_bytes = ((1 << 128) - 1) << (128 * bad)
+        expected = (data & ~bad_bytes) | (received & bad_bytes)
+        check.expect(result.status == m.UNCORRECTABLE and result.sector_bad == 1 << bad and result.data == expected,
+                     f"sector {good} correctable beside bad sector {bad}: {result}")
+
+
+def sector_device_failure(check, m, rng):
+    for device in range(10):
+        for _ in range(20):
+            data = rng.getrandbits(512)
+            value = rng.getrandbits(64)
+            result = m.decode(m.encode(data, m.SECTOR) ^ m.device_symbol_to_line(value, device), m.SECTOR)
+            two_bytes_hit = any(((value >> (16 * s)) & 0xFF) and ((value >> (16 * s + 8)) & 0xFF) for s in range(4))
+            if two_bytes_hit:
+                check.expect(result.status == m.UNCORRECTABLE, f"device {device} failure {value:016x}: {result}")
+
+
+def poison(check, m, rng):
+    for _ in range(200):
+        data = rng.getrandbits(512)
+        result = m.decode(m.make_line(data, m.full_check(data) ^ m.FULL_POISON), m.FULL)
+        check.expect(result.status == m.UNCORRECTABLE, f"full-line poison: {result}")
+    for sectors in range(1, 16):
+        chosen = {s for s in range(4) if (sectors >> s) & 1}
+        for _ in range(20):
+            data = rng.getrandbits(512)
+            line = m.make_line(data, m.sector_check(data) ^ m.sector_poison(chosen))
+            result = m.decode(line, m.SECTOR)
+            check.expect(result.status == m.UNCORRECTABLE and result.sector_bad == sectors,
+                         f"sector poison {sectors:04b}: {result}")
+
+    # Poison plus one byte error is still detected
+    for _ in range(2000):
+        data = rng.getrandbits(512)
+        sector = rng.randrange(4)
+        line = m.make_line(data, m.sector_check(data) ^ m.sector_poison({sector}))
+        line ^= sector_byte_error(m, sector, rng.randrange(20), rng.randrange(1, 256))
+        result = m.decode(line, m.SECTOR)
+        check.expect(result.status == m.UNCORRECTABLE, f"sector poison and one byte: {result}")
+
+
+def mismatch(check, m, rng):
+    for _ in range(200):
+        data = rng.getrandbits(512)
+        for written, region in ((m.FULL, m.SECTOR), (m.SECTOR, m.FULL)):
+            result = m.decode(m.encode(data, written), region)
+            check.expect(result.status == m.CLEAN and result.mismatch and result.data == data,
+                         f"written in mode {written}, read in mode {region}: {result}")
+
+    # A line in its own mode never takes the mismatch path
+    for _ in range(200):
+        data = rng.getrandbits(512)
+        for mode in (m.FULL, m.SECTOR):
+            result = m.decode(m.encode(data, mode), mode)
+            check.expect(result.status == m.CLEAN and not result.mismatch, f"own mode {mode}: {result}")
+
+
+# Merge rules
+
+def merge(check, m, rng):
+    # Merge corrected old data with the new bytes
+    for mode in (m.FULL, m.SECTOR):
+        for _ in range(50):
+            old = rng.getrandbits(512)
+            new = rng.getrandbits(512)
+            mask = rng.getrandbits(64)
+            error = m.byte_mask_line(rng.randrange(64), rng.randrange(1, 256))
+            line, beats, previous = m.rmw_merge(m.encode(old, mode) ^ error, mode, new, mask)
+            bits = m.expand_mask(mask)
+            expected = (old & ~bits & m.MASK512) | (new & bits)
+            written = m.decode(line, mode)
+            sectors = m.touched_sectors(mask) if mode == m.SECTOR else set(range(4))
+            check.expect(previous.status == m.CORRECTED and written.status == m.CLEAN, f"merge status mode {mode}")
+            check.expect(beats == m.beat_mask_for_sectors(sectors), f"beat mask mode {mode}")
+            for sector in sectors:
+                window = ((1 << 128) - 1) << (128 * sector)
+                check.expect(written.data & window == expected & window, f"merged sector {sector}")
+
+    # Full-line mode poisons the merged line after an uncorrectable old line
+    old = rng.getrandbits(512)
+    bad = m.encode(old, m.FULL) ^ m.device_symbol_to_line(5, 1) ^ m.device_symbol_to_line(9, 6)
+    line, beats, previous = m.rmw_merge(bad, m.FULL, 0, 1)
+    result = m.decode(line, m.FULL)
+    check.expect(previous.status == m.UNCORRECTABLE and beats == 0 and result.status == m.UNCORRECTABLE,
+                 "full-line poison after uncorrectable old line")
+    check.expect(result.data == m.line_data(bad) & ~0xFF, "poisoned line holds the merged data")
+
+    # A write to sector 0 leaves an uncorrectable sector 2 alone, and a repair of sector 2 reads clean
+    old = rng.getrandbits(512)
+    memory = m.encode(old, m.SECTOR) ^ sector_byte_error(m, 2, 1, 0x11) ^ sector_byte_error(m, 2, 7, 0x22)
+    line, beats, previous = m.rmw_merge(memory, m.SECTOR, 0xAB, 0x1)
+    check.expect(previous.sector_bad == 0b0100 and beats == 0xFFF0, "sector 0 only written")
+    memory = m.apply_beats(memory, line, beats)
+    repair = rng.getrandbits(512)
+    kind = m.classify(True, 0xFFFF << 32, m.SECTOR)
+    check.expect(kind == "sector_write", "sector-aligned write needs no read")
+    line, beats = m.write_line(kind, m.SECTOR, repair, 0xFFFF << 32)
+    memory = m.apply_beats(memory, line, beats)
+    result = m.decode(memory, m.SECTOR)
+    check.expect(result.status == m.CLEAN, f"sector 2 repaired: {result}")
+
+    # A partly covered uncorrectable sector is poisoned, a fully covered one is encoded afresh
+    memory = m.encode(old, m.SECTOR)
+    for sector in (1, 3):
+        memory ^= sector_byte_error(m, sector, 0, 0x5A) ^ sector_byte_error(m, sector, 9, 0xC3)
+    mask = (0x00FF << 16) | (0xFFFF << 48)
+    line, beats, previous = m.rmw_merge(memory, m.SECTOR, rng.getrandbits(512), mask)
+    result = m.decode(m.apply_beats(memory, line, beats), m.SECTOR)
+    check.expect(beats == 0x0F0F and result.sector_bad == 0b0010, f"sector poison only where partly covered: {result}")
+
+    # An old line in the other code is merged as clean and written whole
+    for written, region in ((m.FULL, m.SECTOR), (m.SECTOR, m.FULL)):
+        old = rng.getrandbits(512)
+        line, beats, previous = m.rmw_merge(m.encode(old, written), region, 0x77, 0x1)
+        result = m.decode(line, region)
+        check.expect(previous.mismatch and beats == 0 and result.status == m.CLEAN
+                     and result.data == (old & ~0xFF) | 0x77, f"mismatch merge {written} to {region}")
+
+
+def classification(check, m):
+    cases = [
+        (False, 0, m.FULL, "read"),
+        (True, 0, m.SECTOR, "discard"),
+        (True, m.FULL_MASK, m.FULL, "full_write"),
+        (True, m.FULL_MASK, m.SECTOR, "full_write"),
+        (True, 0xFFFF, m.SECTOR, "sector_write"),
+        (True, 0xFFFF, m.FULL, "rmw"),
+        (True, 0x7FFF, m.SECTOR, "rmw"),
+        (True, 1 << 63, m.FULL, "rmw"),
+    ]
+    for is_write, mask, mode, expected in cases:
+        check.expect(m.classify(is_write, mask, mode) == expected, f"class of mask {mask:x} mode {mode}")
+
+    # Region bits 28:15 select the mode, lines at or above 32 GB stay full-line
+    words = {0x12: 1 << 0x05}
+    address = ((0x12 << 6) | 0x05) << 15
+    check.expect(m.region_mode(address, words) == m.SECTOR, "sector region")
+    check.expect(m.region_mode(address | (1 << 29), words) == m.FULL, "high line")
+    check.expect(m.region_mode(address ^ (1 << 15), words) == m.FULL, "neighbour region")
+
+
+# Ordering at transaction level
+
+def ordering(check, m, rng):
+    region_line = 1 << 15
+    words = {0: 0b10}
+    addresses = [0, 1, region_line, region_line + 1]
+    for run in range(40):
+        requests = []
+        for tag in range(60):
+            address = rng.choice(addresses)
+            if rng.random() < 0.4:
+                requests.append(m.Request(False, address, tag=tag & 0xFF))
+                continue
+            mask = rng.choice([m.FULL_MASK, 0, 0xFFFF, 0xFFFF << 48, rng.getrandbits(64), 1 << rng.randrange(64)])
+            requests.append(m.Request(True, address, tag=tag, data=rng.getrandbits(512), mask=mask))
+        partition = m.Partition(tracker_depth=rng.choice([1, 2, 16]), read_latency=rng.randrange(1, 8),
+                                mode_words=words)
+        pending = list(requests)
+        while pending or partition.busy():
+            if pending and rng.random() < 0.7:
+                partition.accept(pending.pop(0))
+            partition.step(cmd_ready=rng.random() < 0.8)
+        expected = m.sequential_reads(requests, words)
+        check.expect(partition.responses == expected, f"run {run}: responses follow request order")
+        faults = m.command_order_faults(partition.dfi_log)
+        check.expect(not faults, f"run {run}: command order {faults[:2]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--model", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "darwen_model.py"))
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    m = load_model(arguments.model)
+    rng = random.Random(arguments.seed)
+    check = Checker()
+    print(f"model {arguments.model}, seed {arguments.seed}", flush=True)
+
+    check.group("known answers", known_answers, m)
+    check.group("field polynomials", irreducible, m)
+    check.group("full-line single device", full_single_device, m, rng)
+    check.group("full-line two devices", full_double_device, m, rng)
+    check.group("sector single byte", sector_single_byte, m, rng)
+    check.group("sector one byte in several sectors", sector_one_byte_each, m, rng)
+    check.group("sector two bytes", sector_double_byte, m, rng)
+    check.group("sector device failure", sector_device_failure, m, rng)
+    check.group("sector corrected beside a bad sector", sector_good_beside_bad, m, rng)
+    check.group("poison", poison, m, rng)
+    check.group("mode mismatch", mismatch, m, rng)
+    check.group("merge", merge, m, rng)
+    check.group("classification", classification, m)
+    check.group("ordering", ordering, m, rng)
+
+    if check.failures:
+        print(f"SELFTEST FAIL: {check.failures} of {check.checks} checks failed")
+        return 1
+    print(f"SELFTEST PASS: {check.checks} checks")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
