@@ -1,0 +1,47 @@
+// Memory BIST collar
+
+module bist_collar #(
+  parameter int DEPTH = 256,
+  parameter int ADDRESS_BITS = $clog2(DEPTH)
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    clear,
+  input  logic [1:0]              op,
+  input  logic [7:0]              address,
+  input  logic [63:0]             expected,
+  input  logic [63:0]             read_data,
+  output logic                    write,
+  output logic                    read,
+  output logic [ADDRESS_BITS-1:0] macro_address,
+  output logic                    fail
+);
+
+  logic in_range;
+  logic compare_q;
+
+  // Decode the operation for this macro
+  assign in_range = (DEPTH > 64) || (address[7:6] == 2'b00);
+  assign write = in_range && (op == 2'b01);
+  assign read = in_range && (op == 2'b10);
+  assign macro_address = address[ADDRESS_BITS-1:0];
+
+  // Compare one cycle after the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_q <= 1'b0;
+    end else begin
+      compare_q <= read;
+    end
+  end
+
+  // Hold a mismatch until the next run
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      fail <= 1'b0;
+    end else if (compare_q && (read_data != expected)) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
