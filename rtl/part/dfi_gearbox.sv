@@ -97,6 +97,7 @@ module dfi_gearbox (
   logic [5:0]   return_count_q;
   logic [5:0]   return_count_next;
   logic         return_pop;
+  logic [5:0]   in_flight_q;
 
   // Read capture
   logic         expect_second_q;
@@ -235,8 +236,17 @@ module dfi_gearbox (
     assign return_entry[i] = entry_q;
   end
 
+  // Count reads accepted on DFI and not yet returned, so stray data is ignored
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight_q <= 6'd0;
+    end else begin
+      in_flight_q <= in_flight_q + 6'(block_read) - 6'(capture_first);
+    end
+  end
+
   // Capture read halves into two alternating line buffers
-  assign capture_first = dfi_rddata_valid && !expect_second_q && (return_count_q != 6'd0) && !reset;
+  assign capture_first = dfi_rddata_valid && !expect_second_q && (in_flight_q != 6'd0) && !reset;
   assign capture_second = dfi_rddata_valid && expect_second_q && !reset;
   assign return_pop = capture_first;
 

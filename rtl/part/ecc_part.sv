@@ -307,7 +307,7 @@ module ecc_part #(
     .lookup_ready  (lookup_ready),
     .lookup_data   (lookup_data),
     .sweep_done    (sweep_done),
-    .reg_req_valid (reg_req_valid && !halt),
+    .reg_req_valid (reg_req_valid && rst_n),
     .reg_req_write (reg_req_write),
     .reg_req_addr  (reg_req_addr),
     .reg_req_wdata (reg_req_wdata),

@@ -66,16 +66,19 @@ module mode_table (
   assign start_access = request_pending_q && !read_phase_q && !sweeping_q
                         && !bist_write && !bist_read;
 
+  // Keep a request that arrives while the registered reset is still high, one cycle after the pin
+  always_ff @(posedge clk) begin
+    if (reg_req_valid) begin
+      request_pending_q <= 1'b1;
+    end else if (reset || start_access) begin
+      request_pending_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_pending_q <= 1'b0;
       read_phase_q <= 1'b0;
     end else begin
-      if (reg_req_valid) begin
-        request_pending_q <= 1'b1;
-      end else if (start_access) begin
-        request_pending_q <= 1'b0;
-      end
       read_phase_q <= start_access && table_access;
     end
   end

@@ -111,7 +111,7 @@ module req_intake (
   logic         s1_load;
   logic         lookup_clk;
 
-  // Issue stage
+  // Dispatch stage
   logic         s2_valid_q;
   logic [33:0]  s2_addr_q;
   logic [7:0]   s2_tag_q;
@@ -125,7 +125,7 @@ module req_intake (
   logic         s2_resources;
   logic         s2_pop;
   logic         s2_load;
-  logic         issue_clk;
+  logic         dispatch_clk;
 
   // Command and write queues
   logic [34:0]  command_entry [CommandDepth];
@@ -263,7 +263,7 @@ module req_intake (
   assign s1_mode = s1_fresh_q ? s1_table_bit : s1_mode_q;
   assign s1_aligned = ((s1_sector_full_q | s1_sector_zero_q) == 4'hF);
 
-  // Issue stage
+  // Dispatch stage
   always_comb begin
     s2_resources = 1'b1;
     if (s2_read_q) begin
@@ -290,14 +290,14 @@ module req_intake (
     end
   end
 
-  clock_gate u_issue_gate (
+  clock_gate u_dispatch_gate (
     .clk         (clk),
     .enable      (s2_load),
     .test_enable (test_enable),
-    .gated_clk   (issue_clk)
+    .gated_clk   (dispatch_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
+  always_ff @(posedge dispatch_clk) begin
     s2_addr_q <= s1_addr_q;
     s2_tag_q <= s1_tag_q;
     s2_slot_q <= s1_slot_q;
@@ -314,7 +314,7 @@ module req_intake (
   assign head_load = s2_load;
   assign head_address = s2_addr_q;
 
-  // Issue to the tracker and the read return queue
+  // Dispatch to the tracker and the read return queue
   assign allocate = s2_pop && s2_rmw_q;
   assign allocate_mode = s2_mode_q;
   assign allocate_slot = s2_slot_q;

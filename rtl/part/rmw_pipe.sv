@@ -157,7 +157,7 @@ module rmw_pipe
   // Merged line register
   logic         merged_valid_q;
   logic         merged_rmw_q;
-  logic         merged_reissue_q;
+  logic         merged_resend_q;
   logic         merged_mode_q;
   logic [3:0]   merged_sectors_q;
   logic [3:0]   merged_poison_q;
@@ -173,10 +173,10 @@ module rmw_pipe
   logic         writeback_q;
 
   // Flexible read of a parked line or an in-order write
-  logic         flexible_issue;
-  logic         flexible_reissue;
+  logic         flexible_start;
+  logic         flexible_resend;
   logic         flexible_q;
-  logic         flexible_reissue_q;
+  logic         flexible_resend_q;
   logic         flexible_mode_q;
   logic [3:0]   flexible_sectors_q;
   logic [3:0]   flexible_poison_q;
@@ -372,7 +372,7 @@ module rmw_pipe
   assign flexible_load = flexible_q;
 
   assign merged_leaves = writeback_q || encoded_load
-                         || (encode_now && merged_rmw_q && (direct_taken || merged_reissue_q));
+                         || (encode_now && merged_rmw_q && (direct_taken || merged_resend_q));
   assign merged_surely_leaves = !merged_valid_q || (encode_now && !merged_rmw_q && !encoded_valid);
 
   always_ff @(posedge clk) begin
@@ -381,7 +381,7 @@ module rmw_pipe
       writeback_q <= 1'b0;
     end else begin
       merged_valid_q <= merge_load || flexible_load || (merged_valid_q && !merged_leaves);
-      writeback_q <= encode_now && merged_rmw_q && !merged_reissue_q && !direct_taken;
+      writeback_q <= encode_now && merged_rmw_q && !merged_resend_q && !direct_taken;
     end
   end
 
@@ -396,7 +396,7 @@ module rmw_pipe
     merged_data_q <= merged_data;
     if (merge_load) begin
       merged_rmw_q <= 1'b1;
-      merged_reissue_q <= 1'b0;
+      merged_resend_q <= 1'b0;
       merged_mode_q <= s3_mode_q;
       merged_sectors_q <= merge_sectors;
       merged_poison_q <= merge_poison;
@@ -404,8 +404,8 @@ module rmw_pipe
       merged_slot_q <= s3_slot_q;
       merged_address_q <= s3_address_q;
     end else begin
-      merged_rmw_q <= flexible_reissue_q;
-      merged_reissue_q <= flexible_reissue_q;
+      merged_rmw_q <= flexible_resend_q;
+      merged_resend_q <= flexible_resend_q;
       merged_mode_q <= flexible_mode_q;
       merged_sectors_q <= flexible_sectors_q;
       merged_poison_q <= flexible_poison_q;
@@ -415,12 +415,12 @@ module rmw_pipe
     end
   end
 
-  // Issue one flexible read at a time, when the merged register is sure to be free
-  assign flexible_reissue = parked_valid;
-  assign flexible_issue = (parked_valid || write_valid) && !flexible_q && !(s2_valid_q && s2_rmw_q)
+  // Start one flexible read at a time, when the merged register is sure to be free
+  assign flexible_resend = parked_valid;
+  assign flexible_start = (parked_valid || write_valid) && !flexible_q && !(s2_valid_q && s2_rmw_q)
                           && !(s3_valid_q && s3_rmw_q) && merged_surely_leaves;
 
-  assign write_fetch = flexible_issue && !flexible_reissue;
+  assign write_fetch = flexible_start && !flexible_resend;
 
   // An old line's merge drops a waiting in-order write, which is fetched again
   assign write_refetch = merge_load && merged_valid_q && !merged_rmw_q && !encoded_load;
@@ -429,25 +429,25 @@ module rmw_pipe
     if (reset) begin
       flexible_q <= 1'b0;
     end else begin
-      flexible_q <= flexible_issue;
+      flexible_q <= flexible_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flexible_issue) begin
-      flexible_reissue_q <= flexible_reissue;
-      flexible_mode_q <= flexible_reissue ? parked_mode : write_mode;
-      flexible_sectors_q <= flexible_reissue ? parked_sectors : write_sectors;
-      flexible_poison_q <= flexible_reissue ? parked_poison : 4'd0;
+    if (flexible_start) begin
+      flexible_resend_q <= flexible_resend;
+      flexible_mode_q <= flexible_resend ? parked_mode : write_mode;
+      flexible_sectors_q <= flexible_resend ? parked_sectors : write_sectors;
+      flexible_poison_q <= flexible_resend ? parked_poison : 4'd0;
       flexible_entry_q <= parked_entry;
-      flexible_slot_q <= flexible_reissue ? parked_slot : write_slot;
+      flexible_slot_q <= flexible_resend ? parked_slot : write_slot;
       flexible_address_q <= parked_address;
     end
   end
 
   // Give the old-line merge the read port first
-  assign buffer_read = (s2_valid_q && s2_rmw_q) || flexible_issue;
-  assign buffer_read_slot = (s2_valid_q && s2_rmw_q) ? merge_slot : (flexible_reissue ? parked_slot : write_slot);
+  assign buffer_read = (s2_valid_q && s2_rmw_q) || flexible_start;
+  assign buffer_read_slot = (s2_valid_q && s2_rmw_q) ? merge_slot : (flexible_resend ? parked_slot : write_slot);
 
   // Encode the merged line
   for (genvar s = 0; s < 4; s++) begin : g_poison
@@ -469,7 +469,7 @@ module rmw_pipe
   assign direct_address = merged_address_q;
   assign direct_entry = merged_entry_q;
 
-  assign unpark = direct_taken && merged_reissue_q;
+  assign unpark = direct_taken && merged_resend_q;
   assign unpark_entry = merged_entry_q;
 
   // Park the merged line in its slot when the gearbox cannot take it

@@ -31,7 +31,7 @@ module rmw_tracker #(
   input  logic [3:0]  park_sectors,
   input  logic [3:0]  park_poison,
 
-  // Parked line offered for issue
+  // Parked line offered for sending again
   output logic        parked_valid,
   output logic [4:0]  parked_entry,
   output logic [5:0]  parked_slot,
@@ -64,7 +64,8 @@ module rmw_tracker #(
   logic [33:0]      allocated_address_q;
   logic             allocated_hit;
   logic [DEPTH-1:0] valid_next;
-  logic [DEPTH-1:0] parked_next;
+  logic [DEPTH-1:0] parked_kept;
+  logic [DEPTH-1:0] parked_taken;
   logic [DEPTH-1:0] free_select;
   logic [DEPTH-1:0] parked_select;
   logic [DEPTH-1:0] allocate_select;
@@ -132,8 +133,11 @@ module rmw_tracker #(
   end
 
   // Entry state, with the next picks registered beside it
+  // A parked entry never retires, since its write must be taken, and so unparked, first.
+  // Both parked picks are searched because the unpark arrives late in the cycle.
   assign valid_next = (valid_q | allocate_select) & ~retire_select;
-  assign parked_next = (parked_q | park_select) & ~(unpark_select | retire_select);
+  assign parked_kept = parked_q | park_select;
+  assign parked_taken = parked_kept & ~unpark_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,9 +147,9 @@ module rmw_tracker #(
       parked_select <= '0;
     end else begin
       valid_q <= valid_next;
-      parked_q <= parked_next;
+      parked_q <= parked_taken;
       free_select <= ~valid_next & (valid_next + DEPTH'(1));
-      parked_select <= parked_next & (~parked_next + DEPTH'(1));
+      parked_select <= unpark ? (parked_taken & (~parked_taken + DEPTH'(1))) : (parked_kept & (~parked_kept + DEPTH'(1)));
     end
   end
 
