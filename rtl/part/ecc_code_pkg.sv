@@ -92,11 +92,12 @@ package ecc_code_pkg;
   endfunction
 
   // Place sixteen check bytes, byte 4s + c for check c of sector s
-  function automatic logic [127:0] join_check_bytes(input logic [15:0][7:0] bytes);
+  // Index the bytes as one flat vector, because Icarus rejects variable indices of a packed array in a constant function.
+  function automatic logic [127:0] join_check_bytes(input logic [127:0] bytes);
     for (int sector = 0; sector < 4; sector++) begin
       for (int check = 0; check < 4; check++) begin
-        join_check_bytes[sector_nibble(sector, check, 0) +: 4] = bytes[4*sector + check][3:0];
-        join_check_bytes[sector_nibble(sector, check, 1) +: 4] = bytes[4*sector + check][7:4];
+        join_check_bytes[sector_nibble(sector, check, 0) +: 4] = bytes[8*(4*sector + check) +: 4];
+        join_check_bytes[sector_nibble(sector, check, 1) +: 4] = bytes[8*(4*sector + check) + 4 +: 4];
       end
     end
   endfunction
@@ -108,10 +109,10 @@ package ecc_code_pkg;
 
   // Build sector poison for all four sectors
   function automatic logic [127:0] make_sector_poison();
-    logic [15:0][7:0] bytes;
+    logic [127:0] bytes;
     for (int sector = 0; sector < 4; sector++) begin
       for (int check = 0; check < 4; check++) begin
-        bytes[4*sector + check] = sector_beta_power(16*check, E8);
+        bytes[8*(4*sector + check) +: 8] = sector_beta_power(16*check, E8);
       end
     end
     make_sector_poison = join_check_bytes(bytes);
