@@ -118,8 +118,10 @@ module dfi_gearbox (
   assign block_write = accepted && dfi_cmd_write;
   assign block_read = accepted && !dfi_cmd_write;
 
-  assign take_direct = direct_valid && output_free && !block_write && !halt;
-  assign take_command = !take_direct && command_valid && output_free && !halt
+  // Gate the choice with the registered reset only, so that the raw reset pin reaches just the output registers.
+  // A command taken in the first reset cycle is never presented and is cleared by the reset one edge later.
+  assign take_direct = direct_valid && output_free && !block_write && !reset;
+  assign take_command = !take_direct && command_valid && output_free && !reset
                         && (command_write ? (encoded_valid && !block_write) : !block_read);
   assign take_write = take_direct || (take_command && command_write);
 
