@@ -6,6 +6,38 @@ synth = "build/ecc_part/synth/ecc_part.v"
 odb = "build/ecc_part/final.odb"
 gds = "build/ecc_part/final.gds"
 
+# Port budgets of the partition, which the top's own budgets and bus stages follow
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sch*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "dfi*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+# Register, error, BIST and reset ports reach bus registers in the top's north strip, half a period away
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.468]
+output_ns = [0.0, 0.468]
+
+# Every port in scan shift gets half the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
