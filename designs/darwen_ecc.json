@@ -61,7 +61,12 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=ring",
+      "+test=errlog",
+      "+test=resets",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,7 +21,8 @@
   "clocks": [{"port": "clk", "period_ns": 0.937, "target_ns": 0.937}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "ecc_part_tb", "files": ["tb/ecc_part_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 30,
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=throughput", "+test=errors", "+test=mode", "+test=backpressure",
+                         "+test=resets", "+test=hazards", "+test=bist"]},
   "spec": "doc/interface.rst",
   "model": "model/darwen_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],

@@ -1,0 +1,373 @@
+// Bench model of the line codes
+
+package bench_code_pkg;
+
+  typedef logic [639:0] line_t;
+  typedef logic [511:0] data_t;
+  typedef logic [63:0] mask_t;
+
+  localparam logic [63:0] POISON_FULL = 64'hA5A5_A5A5_A5A5_A5A5;
+  localparam logic [7:0] POISON_SECTOR = 8'hA5;
+
+  localparam logic [1:0] STATUS_CLEAN = 2'b00;
+  localparam logic [1:0] STATUS_CORRECTED = 2'b01;
+  localparam logic [1:0] STATUS_UNCORRECTABLE = 2'b10;
+  localparam logic [6:0] POSITION_UNCORRECTABLE = 7'd127;
+
+  typedef struct {
+    logic [1:0] status;
+    logic mismatch;
+    logic [3:0] sector_bad;
+    logic [6:0] position;
+    data_t data;
+    data_t raw;
+  } decode_t;
+
+  // Multiply by a in GF(2^64), x^64 + x^4 + x^3 + x + 1
+  function automatic logic [63:0] times_a(logic [63:0] value);
+    return {value[62:0], 1'b0} ^ (value[63] ? 64'h1B : 64'h0);
+  endfunction
+
+  function automatic logic [63:0] times_a_power(logic [63:0] value, int power);
+    logic [63:0] result;
+    result = value;
+    for (int i = 0; i < power; i++)
+      result = times_a(result);
+    return result;
+  endfunction
+
+  // Multiply by b in GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
+  function automatic logic [7:0] times_b(logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
+  endfunction
+
+  function automatic logic [7:0] times_b_power(logic [7:0] value, int power);
+    logic [7:0] result;
+    result = value;
+    for (int i = 0; i < power % 255; i++)
+      result = times_b(result);
+    return result;
+  endfunction
+
+  // Move device symbols in and out of a line
+  function automatic logic [63:0] get_symbol(line_t line, int device);
+    logic [63:0] symbol;
+    for (int beat = 0; beat < 16; beat++)
+      symbol[4*beat +: 4] = line[40*beat + 4*device +: 4];
+    return symbol;
+  endfunction
+
+  function automatic line_t put_symbol(line_t line, int device, logic [63:0] symbol);
+    line_t result;
+    result = line;
+    for (int beat = 0; beat < 16; beat++)
+      result[40*beat + 4*device +: 4] = symbol[4*beat +: 4];
+    return result;
+  endfunction
+
+  // Scheduler byte 16s+2d+h is byte 2s+h of device d's symbol
+  function automatic logic [63:0] data_symbol(data_t data, int device);
+    logic [63:0] symbol;
+    for (int sector = 0; sector < 4; sector++)
+      for (int half = 0; half < 2; half++)
+        symbol[8*(2*sector + half) +: 8] = data[8*(16*sector + 2*device + half) +: 8];
+    return symbol;
+  endfunction
+
+  function automatic data_t line_data(line_t line);
+    data_t data;
+    logic [63:0] symbol;
+    for (int device = 0; device < 8; device++) begin
+      symbol = get_symbol(line, device);
+      for (int sector = 0; sector < 4; sector++)
+        for (int half = 0; half < 2; half++)
+          data[8*(16*sector + 2*device + half) +: 8] = symbol[8*(2*sector + half) +: 8];
+    end
+    return data;
+  endfunction
+
+  function automatic line_t join_line(data_t data, logic [63:0] device8, logic [63:0] device9);
+    line_t line;
+    line = '0;
+    for (int device = 0; device < 8; device++)
+      line = put_symbol(line, device, data_symbol(data, device));
+    line = put_symbol(line, 8, device8);
+    line = put_symbol(line, 9, device9);
+    return line;
+  endfunction
+
+  // Compute full-line checks P and Q
+  function automatic logic [127:0] full_checks(data_t data);
+    logic [63:0] parity;
+    logic [63:0] weighted;
+    logic [63:0] symbol;
+    parity = '0;
+    weighted = '0;
+    for (int device = 7; device >= 0; device--) begin
+      symbol = data_symbol(data, device);
+      parity ^= symbol;
+      weighted = times_a(weighted) ^ symbol;
+    end
+    return {weighted, parity};
+  endfunction
+
+  // Compute sector checks, byte c at [8c +: 8]
+  function automatic logic [31:0] sector_checks(data_t data, int sector);
+    logic [31:0] checks;
+    logic [7:0] sum;
+    for (int row = 0; row < 4; row++) begin
+      sum = '0;
+      for (int j = 15; j >= 0; j--)
+        sum = times_b_power(sum, row) ^ data[8*(16*sector + j) +: 8];
+      checks[8*row +: 8] = sum;
+    end
+    return checks;
+  endfunction
+
+  // Check byte c of sector s: device 8 + c/2, symbol byte 2s + c%2
+  function automatic logic [31:0] received_sector_checks(line_t line, int sector);
+    logic [63:0] device8;
+    logic [63:0] device9;
+    device8 = get_symbol(line, 8);
+    device9 = get_symbol(line, 9);
+    return {device9[16*sector +: 16], device8[16*sector +: 16]};
+  endfunction
+
+  function automatic line_t with_sector_checks(line_t line, int sector, logic [31:0] checks);
+    logic [63:0] device8;
+    logic [63:0] device9;
+    device8 = get_symbol(line, 8);
+    device9 = get_symbol(line, 9);
+    device8[16*sector +: 16] = checks[15:0];
+    device9[16*sector +: 16] = checks[31:16];
+    return put_symbol(put_symbol(line, 8, device8), 9, device9);
+  endfunction
+
+  function automatic line_t encode_full(data_t data);
+    logic [127:0] checks;
+    checks = full_checks(data);
+    return join_line(data, checks[63:0], checks[127:64]);
+  endfunction
+
+  function automatic line_t encode_sector(data_t data);
+    line_t line;
+    line = join_line(data, '0, '0);
+    for (int sector = 0; sector < 4; sector++)
+      line = with_sector_checks(line, sector, sector_checks(data, sector));
+    return line;
+  endfunction
+
+  function automatic line_t encode_line(data_t data, logic sector_mode);
+    return sector_mode ? encode_sector(data) : encode_full(data);
+  endfunction
+
+  function automatic line_t poison_full(line_t line);
+    line_t result;
+    result = put_symbol(line, 8, get_symbol(line, 8) ^ POISON_FULL);
+    return put_symbol(result, 9, get_symbol(result, 9) ^ times_a_power(POISON_FULL, 8));
+  endfunction
+
+  function automatic line_t poison_sector(line_t line, int sector);
+    logic [31:0] checks;
+    checks = received_sector_checks(line, sector);
+    for (int row = 0; row < 4; row++)
+      checks[8*row +: 8] ^= times_b_power(POISON_SECTOR, 16 * row);
+    return with_sector_checks(line, sector, checks);
+  endfunction
+
+  // Decode one sector
+  function automatic void decode_sector(data_t data, logic [31:0] syndrome, int sector,
+                                        output logic [1:0] status, output logic [6:0] position,
+                                        output logic [7:0] fix, output int byte_index);
+    logic [7:0] first;
+    logic [7:0] row1;
+    logic [7:0] row2;
+    logic [7:0] row3;
+    int nonzero;
+    status = STATUS_CLEAN;
+    position = POSITION_UNCORRECTABLE;
+    fix = '0;
+    byte_index = -1;
+    if (syndrome == '0)
+      return;
+
+    // Try each data byte
+    first = syndrome[7:0];
+    if (first != '0) begin
+      row1 = first;
+      row2 = first;
+      row3 = first;
+      for (int j = 0; j < 16; j++) begin
+        if (row1 == syndrome[15:8] && row2 == syndrome[23:16] && row3 == syndrome[31:24]) begin
+          status = STATUS_CORRECTED;
+          position = 7'(16 * sector + j);
+          fix = first;
+          byte_index = 16 * sector + j;
+          return;
+        end
+        row1 = times_b_power(row1, 1);
+        row2 = times_b_power(row2, 2);
+        row3 = times_b_power(row3, 3);
+      end
+    end
+
+    // Try each check byte
+    nonzero = 0;
+    for (int row = 0; row < 4; row++)
+      if (syndrome[8*row +: 8] != '0) begin
+        nonzero++;
+        position = 7'(64 + 4 * sector + row);
+      end
+    if (nonzero == 1) begin
+      status = STATUS_CORRECTED;
+      return;
+    end
+
+    status = STATUS_UNCORRECTABLE;
+    position = POSITION_UNCORRECTABLE;
+  endfunction
+
+  function automatic decode_t decode_line(line_t line, logic sector_mode);
+    decode_t result;
+    data_t data;
+    logic [127:0] checks;
+    logic [63:0] syndrome_p;
+    logic [63:0] syndrome_q;
+    logic [63:0] shifted;
+    logic [31:0] sector_syndrome [4];
+    logic full_zero;
+    logic sector_zero;
+    logic [1:0] sector_status;
+    logic [6:0] sector_position;
+    logic [7:0] fix;
+    int byte_index;
+    int full_device;
+    logic [63:0] symbol;
+
+    data = line_data(line);
+    result.raw = data;
+    result.data = data;
+    result.mismatch = 1'b0;
+    result.sector_bad = '0;
+    result.status = STATUS_CLEAN;
+    result.position = POSITION_UNCORRECTABLE;
+
+    // Form syndromes of both codes
+    checks = full_checks(data);
+    syndrome_p = get_symbol(line, 8) ^ checks[63:0];
+    syndrome_q = get_symbol(line, 9) ^ checks[127:64];
+    full_zero = (syndrome_p == '0) && (syndrome_q == '0);
+    sector_zero = 1'b1;
+    for (int sector = 0; sector < 4; sector++) begin
+      sector_syndrome[sector] = received_sector_checks(line, sector) ^ sector_checks(data, sector);
+      if (sector_syndrome[sector] != '0)
+        sector_zero = 1'b0;
+    end
+
+    // Apply the mode-mismatch rule
+    if ((sector_mode && !sector_zero && full_zero) || (!sector_mode && !full_zero && sector_zero)) begin
+      result.mismatch = 1'b1;
+      return result;
+    end
+
+    if (!sector_mode) begin
+      if (full_zero)
+        return result;
+      result.status = STATUS_CORRECTED;
+      if (syndrome_q == '0) begin
+        result.position = 7'd8;
+        return result;
+      end
+      if (syndrome_p == '0) begin
+        result.position = 7'd9;
+        return result;
+      end
+      full_device = -1;
+      shifted = syndrome_p;
+      for (int device = 0; device < 8; device++) begin
+        if (shifted == syndrome_q)
+          full_device = device;
+        shifted = times_a(shifted);
+      end
+      if (full_device < 0) begin
+        result.status = STATUS_UNCORRECTABLE;
+        result.position = POSITION_UNCORRECTABLE;
+        return result;
+      end
+      result.position = 7'(full_device);
+      symbol = data_symbol(data, full_device) ^ syndrome_p;
+      for (int sector = 0; sector < 4; sector++)
+        for (int half = 0; half < 2; half++)
+          result.data[8*(16*sector + 2*full_device + half) +: 8] = symbol[8*(2*sector + half) +: 8];
+      return result;
+    end
+
+    // Decode sectors from the top, so the lowest corrected sector sets the position.
+    for (int sector = 3; sector >= 0; sector--) begin
+      decode_sector(data, sector_syndrome[sector], sector, sector_status, sector_position, fix, byte_index);
+      if (sector_status == STATUS_UNCORRECTABLE)
+        result.sector_bad[sector] = 1'b1;
+      if (sector_status == STATUS_CORRECTED) begin
+        if (result.status == STATUS_CLEAN || result.status == STATUS_CORRECTED) begin
+          result.position = sector_position;
+        end
+        if (result.status == STATUS_CLEAN)
+          result.status = STATUS_CORRECTED;
+        if (byte_index >= 0)
+          result.data[8*byte_index +: 8] ^= fix;
+      end
+    end
+    if (result.sector_bad != '0) begin
+      result.status = STATUS_UNCORRECTABLE;
+      result.position = POSITION_UNCORRECTABLE;
+    end
+    return result;
+  endfunction
+
+  // Turn written sectors into a beat mask, 1 for beats not written
+  function automatic logic [15:0] sector_beat_mask(logic [3:0] written);
+    logic [15:0] beats;
+    for (int sector = 0; sector < 4; sector++)
+      beats[4*sector +: 4] = written[sector] ? 4'b0000 : 4'b1111;
+    return beats;
+  endfunction
+
+  function automatic line_t merge_beats(line_t old_line, line_t new_line, logic [15:0] beat_mask);
+    line_t result;
+    result = old_line;
+    for (int beat = 0; beat < 16; beat++)
+      if (!beat_mask[beat])
+        result[40*beat +: 40] = new_line[40*beat +: 40];
+    return result;
+  endfunction
+
+  function automatic data_t merge_bytes(data_t old_data, data_t new_data, mask_t mask);
+    data_t result;
+    for (int i = 0; i < 64; i++)
+      result[8*i +: 8] = mask[i] ? new_data[8*i +: 8] : old_data[8*i +: 8];
+    return result;
+  endfunction
+
+  // Build error patterns
+  function automatic line_t device_error(int device, logic [63:0] pattern);
+    return put_symbol('0, device, pattern);
+  endfunction
+
+  // Byte n of the line: data bytes 0..63, then check byte c of sector s at 64 + 4s + c
+  function automatic line_t byte_error(int index, logic [7:0] pattern);
+    logic [63:0] symbol;
+    int device;
+    int slot;
+    if (index < 64) begin
+      device = (index % 16) / 2;
+      slot = 2 * (index / 16) + index % 2;
+    end else begin
+      device = 8 + ((index - 64) % 4) / 2;
+      slot = 2 * ((index - 64) / 4) + (index - 64) % 2;
+    end
+    symbol = '0;
+    symbol[8*slot +: 8] = pattern;
+    return put_symbol('0, device, symbol);
+  endfunction
+
+endpackage
