@@ -1098,10 +1098,10 @@ module ecc_part_tb;
   endtask
 
   // Raise bist_active at several points of a burst, checking bist_idle every cycle
-  task automatic bist_during_burst(int delay, int count);
+  task automatic bist_during_burst(int delay, int count, bit reads_only = 1'b0);
     int waited;
     for (int i = 0; i < count; i++)
-      if (i % 3 == 0)
+      if (i % 3 == 0 && !reads_only)
         void'(part.push_write(line_address(0, 300 + i), random_data(), random_partial_mask()));
       else
         void'(part.push_read(line_address(0, 300 + i)));
@@ -1189,6 +1189,11 @@ module ecc_part_tb;
       bist_during_burst(delay, 12);
     for (int delay = 0; delay < 6; delay++)
       bist_during_burst(delay, 1);
+
+    // A lone read takes no write buffer slot, so only the intake stages hold it while the port closes
+    $display("bist: start at each of the first cycles of a lone read");
+    for (int delay = 0; delay < 8; delay++)
+      bist_during_burst(delay, 1, 1'b1);
     feed(100, 1, 32, 50, 40);
     drain();
   endtask
