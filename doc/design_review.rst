@@ -4,14 +4,19 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan was fixed before work began. No requirement was relaxed. R16 was
-added after that round and was handled the same way.
+added after that round and was handled the same way. R17 and R18 came from the
+first synthesis and placement of the partition, and they change the sizes of
+the plan.
 
-Testbench runs whose names are not fixed yet are listed as planned, with what
-they do.
+A testbench run is named by its bench and its ``+test`` argument, so
+"partition bench, run mode" is ``ecc_part_tb +test=mode`` and "block bench,
+run ring" is ``darwen_ecc_tb +test=ring``. Flow runs are named by the title
+of their record in ``runs``. Where no run covers a finding yet, the last
+column says what is missing.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 5 30 9 30 26
+   :widths: 5 28 8 29 30
 
    * - ID
      - Failing case
@@ -25,9 +30,10 @@ they do.
      - serious
      - The generator runs once on the whole line, in cycle 2. A line uses it
        in exactly one cycle.
-     - Testbench run (planned): strictly alternating reads and full-mask
-       writes, printing ``lines_per_kcycle``, with an assertion on the longest
-       wait for an encode.
+     - Partition bench, run throughput. It offers strictly alternating reads
+       and full-mask writes to new lines, prints ``lines_per_kcycle`` (which
+       sign-off holds to at least 950), and fails if a full-mask write waits
+       more than 16 cycles from its acceptance to its DFI write.
    * - R2
      - After a mode change, or after a core reset swept the table, a line
        still in the old code decoded as uncorrectable. A sub-line write then
@@ -37,10 +43,12 @@ they do.
      - Mode-mismatch rule: a line whose own-mode syndrome is non-zero and
        whose other-mode syndrome is zero is clean data, for reads and for the
        merge.
-     - Testbench run (planned): write lines, change the mode (and, in a
-       second case, reset the core), then read them and send sub-line writes
-       before any rewrite, in both directions. Every read and merge returns
-       the original data and nothing is reported.
+     - Partition bench, run mode. Lines are read and merged before any
+       rewrite after a change to sector mode, after a change back to
+       full-line mode and after a core reset. The checker compares every
+       response, report and DFI write with the bench's model, and the run
+       fails if fewer than 16 reads took the mismatch rule. The reference
+       model's self-test checks the rule in both directions.
    * - R3
      - BIST started with RMWs and queued writes in flight. The March C-
        overwrote their slots, and lines merged with pattern data were written
@@ -51,10 +59,19 @@ they do.
        to partitions get status error during BIST. The result is copied into
        the TAP's status register, which only ``trst_n`` and the next start
        clear.
-     - Testbench runs (planned): start BIST with 16 RMWs and 40 reads in flight
-       in every partition and ``dfi_cmd_ready`` low, checking every DFI write
-       against the model. Inject one macro fault, and read done, pass and the
-       fail map through the TAP after the core reset.
+     - Block bench, run bist_traffic: BIST_START waits in Pause-DR while 16
+       sub-line writes and 40 reads go to every partition, ``dfi_cmd_ready``
+       is held low, and the start is then completed. Every DFI write is
+       checked, and the merged lines are read back after the core reset.
+       Block bench, run bist: partition accesses get status error during and
+       after BIST, and done and pass are read through the TAP after the core
+       reset. Partition bench, run bist: ``bist_idle`` never rises with a
+       request open.
+
+       Not covered yet: a fail map with a bit set, read through the TAP after
+       the core reset. No port or register of the block can inject a macro
+       fault, and the partition bench sets fail bits only at its own BIST
+       port.
    * - R4
      - The RMW goal (190 per 1,000 cycles) was below the required one write
        every five cycles at 16 entries, and the loop took 81 cycles with a
@@ -64,17 +81,22 @@ they do.
        half after 70 cycles. Slot read when the old line arrives, merge in the
        correction cycle, merged line straight to the encoder, entry freed when
        the write command is accepted.
-     - Testbench run (planned): RMW-only traffic at ``TRACKER_DEPTH`` 8, 16 and
-       32, printing ``rmw_writes_per_kcycle``, ``tracker_depth`` and the
-       longest entry lifetime.
+     - Partition bench, run throughput at ``TRACKER_DEPTH`` 16, and
+       ``make -f mk/bench.mk depth-runs``, the same run at 8 and 32. Each
+       prints ``rmw_writes_per_kcycle``, ``tracker_depth`` and the longest
+       entry life (DFI read to DFI write), and depth-runs fails if the rate
+       scaled to 16 entries is below 200.
    * - R5
      - Reads accepted in consecutive cycles returned overlapping halves on
        ``dfi_rddata``, and back-to-back writes drove two halves in one cycle.
      - serious
      - A command is presented no sooner than two cycles after the last
        accepted command in the same direction.
-     - Testbench run (planned): back-to-back reads and back-to-back writes with
-       ``dfi_cmd_ready`` high, and a checker that flags overlapping halves.
+     - Partition bench, run backpressure, first step: 40 reads and 40
+       full-mask writes back to back with ``dfi_cmd_ready`` high. In every
+       run the checker fails two commands of one direction accepted in
+       consecutive cycles, ``dfi_wrdata_en`` with no half due, and read
+       halves that would overlap.
    * - R6
      - With 16 RMWs in flight and ``dfi_cmd_ready`` low for 40 cycles, up to
        16 merged lines had nowhere to wait, since read data cannot be stalled.
@@ -82,9 +104,12 @@ they do.
      - A merged line whose write cannot go out at once is written back into
        its own slot with a full mask, ahead of the intake, and goes out later
        from there.
-     - Testbench run (planned): RMW traffic with ``dfi_cmd_ready`` low in
-       random bursts of 1 to 300 cycles, comparing the sub-channel model's
-       memory with the reference model.
+     - Partition bench, run backpressure: 16 sub-line writes open and then
+       ``dfi_cmd_ready`` low for 300 cycles, and 1,200 mixed requests with
+       ``dfi_cmd_ready`` low in random bursts of 1 to 300 cycles. Every DFI
+       write is compared with the model, and every DFI read with the memory
+       that request order implies. Run hazards replays the Murphi
+       counterexamples of the write-back.
    * - R7
      - In sector mode a sub-line write to sector 0 of a line whose sector 2
        was uncorrectable poisoned all four sectors, so a later sector write
@@ -92,8 +117,10 @@ they do.
      - serious
      - An RMW writes only the sectors its mask touches. Only a touched sector
        that was uncorrectable and is not fully covered is poisoned.
-     - Testbench run (planned): that sequence, ending with a read that comes
-       back clean.
+     - Partition bench, run errors, step "sector poison only where the old
+       sector was uncorrectable": two byte errors in sector 2, an RMW of
+       sector 0, a read, a sector write of sector 2 and a read that the model
+       expects clean. The reference model's self-test runs the same sequence.
    * - R8
      - A core reset one cycle after a write command was accepted cleared the
        second half, so the PHY stored zero data with zero checks in sectors 2
@@ -101,9 +128,11 @@ they do.
      - serious
      - ``dfi_cmd_valid`` drops in the first reset cycle, and an accepted write
        always gets its second half with ``dfi_wrdata_en`` high.
-     - Testbench run (planned): core reset at its minimum length asserted in
-       each cycle of a write pair, with the DFI model checking that every
-       accepted write got both halves.
+     - Partition bench, run resets: a core reset of the minimum 4 cycles
+       starting in each cycle from two before to three after a write
+       command's acceptance, each followed by a read of the line. The checker
+       fails a second half without ``dfi_wrdata_en`` and ``dfi_cmd_valid``
+       high in reset.
    * - R9
      - A retry answered in place reached the ring master before the response
        to an earlier request, and the flit had no tag, so the master resent a
@@ -112,16 +141,21 @@ they do.
      - The flit carries a 4-bit tag that every response echoes. Each 32-bit
        mode-table write is a read-modify-write of its 64-bit word, so no
        half-word staging exists.
-     - Testbench run (planned): ring requests sent back to back while the node
-       is busy, including both halves of one mode word.
+     - Block bench, run ring: writes and reads to eight partitions sent in
+       bursts of four flits while the node is busy (the run fails if none is
+       retried), and both halves of one mode word sent back to back four
+       times and read back. A response with no request open under its tag
+       fails.
    * - R10
      - Ten macros in one row are 92 um wide before channels and 117 um with
        them, more than the partition. Side columns need 147 um of height.
      - serious
      - A two-row band about 72 um tall, with face-to-face pairs sharing pin
-       channels.
-     - Partition floorplan script placing the macros by query, then the early
-       sign-off run and the CI floorplan check.
+       channels. Replaced by side columns, see R17.
+     - Run record "ecc_part macro arrangement": the floorplan script placed
+       the band and the side columns from macros found by query. The CI
+       floorplan check holds the placed partition to its macro orientations
+       and 5 um pin channels.
    * - R11
      - At 54% utilization the 95 × 125 um outline left about 3,600 um² for
        cells, while the flops alone need about 2,700 um².
@@ -129,34 +163,44 @@ they do.
      - The outline comes from the first synthesis at 54% (about
        105 × 145 um), and the block is about 1,050 × 175 um. The size is
        corrected if the count is off, with neither padding nor cut function.
-     - First synthesis of ``ecc_part``, with cell and flop counts by unit, and
-       the CI utilization check after global placement.
+     - Run record "ecc_part first synthesis", with cells and flops by unit.
+       The CI floorplan check reads 54.00% utilization of the side-column
+       core. The outline came out about 100.7 × 168.5 um (R17, R18).
    * - R12
      - TDO changes on the falling edge of TCK, so a 10 ns output delay from
        the rising edge left about -0.6 ns in every mode.
      - serious
      - The output delays of ``tdo`` and ``tdo_en`` count from the falling edge.
-     - Sign-off timing of ``tdo`` and ``tdo_en`` in every mode at SS.
+     - Not covered yet. The constraints of every mode set those delays from
+       the falling edge of ``tck``, but sign-off timing of the top in every
+       mode at SS has not been run.
    * - R13
      - About 822 east-west wires met 728 tracks in a 20 um north strip.
      - serious
      - Register responses are OR-combined at each stage (about 600 wires),
        and the strip is about 30 um, confirmed by global route.
-     - Global route of the top floorplan, with the overflow read in the strip.
+     - Run record "darwen_ecc placement on the partition abstract": global
+       route of the top with no overflow and 672 wires on 819 tracks (82%)
+       at the strip's west end. Run record "darwen_ecc floorplan" shows 452
+       wires at most on the planned outline. Detailed routing has not been
+       run.
    * - R14
      - The top's registers were tapped from the trunk by wire length only, so
        thousands of top-to-partition paths would need hold buffers.
      - minor
      - Those registers are balanced to the partition's clock-pin latency plus
        its internal insertion delay from the abstract.
-     - Flat timing across both levels, hold on top-to-partition paths at FF.
+     - Not covered yet. No clock tree has been built at either level, so flat
+       timing across both levels, with hold on top-to-partition paths at FF,
+       has not been run.
    * - R15
      - 950 lines per 1,000 cycles is reachable only with alternating reads
        and writes. A random mix averages about 667.
      - minor
      - The figure is defined on strictly alternating reads and full-mask
        writes to distinct lines.
-     - The throughput run of R1, which states its request order.
+     - Partition bench, run throughput, which prints its request order before
+       the figure.
    * - R16
      - In sector mode a sector write, which sends no read, to a line still in
        full-line code leaves the other sectors in full-line code. Neither
@@ -167,7 +211,37 @@ they do.
        line with a full mask) before it sends sector-aligned sub-line writes
        there. No hardware fix, because a sector write without a read cannot
        see the other sectors' code.
-     - Testbench run (planned): switch a region to sector mode, send a
-       sub-line RMW to an old-code line and check that all four sectors are
-       rewritten, then show that a sector write to an unconverted line reads
-       back uncorrectable.
+     - Partition bench, run mode: after the change to sector mode, RMWs of
+       old-code lines must write all 16 beats, and sector writes to
+       unconverted lines are read back as the model expects, uncorrectable.
+       Step "sector-aligned write to a line still in full-line code" repeats
+       this on one line and then converts it with a full write.
+   * - R17
+     - The band of R10 overflowed at global route: 8,194 overflows in 5,153
+       gcells, 5,083 of them short of vertical tracks over and just north of
+       the north row, where only M5 crosses the macros. The side columns
+       routed with none.
+     - serious
+     - The macros stand in columns along the west and east edges, pins facing
+       inward. The partition core is about 100.7 × 168.5 um instead of
+       105 × 145 um, so the block is taller. Its die is 1,021.0 × 208.2 um
+       around the partition abstract, about 4.9 times as wide as it is tall.
+     - Run record "ecc_part macro arrangement" (global route of both
+       arrangements), the CI floorplan check on the placed partition, and run
+       record "darwen_ecc placement on the partition abstract" for the die
+       and the strip. Not covered yet: clock tree and detailed
+       routing of either level.
+   * - R18
+     - The first synthesis gave 44,966 cells per partition at depth 16
+       against the 26,000 estimate, 73% over and above the review's 28,000
+       to 33,000. No tracker depth comes near the estimate: depth 8 gives
+       42,688 and depth 32 gives 47,867.
+     - minor
+     - Depth 16 is kept, because depth 8 saves only 5% of the cells and
+       halves the sub-line write rate. The estimate is corrected to the
+       synthesized count, with neither padding nor cut function, and the
+       outline follows the count as in R11.
+     - Run record "ecc_part first synthesis", with cells by unit at depths
+       8, 16 and 32.
+       The sign-off size check against the partition's 52,000-cell limit has
+       not been run yet.

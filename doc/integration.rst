@@ -1,7 +1,7 @@
 Darwen-ECC integration
 ======================
 
-Darwen-ECC is a hard block of about 1,050 um by 175 um that serves four DDR5
+Darwen-ECC is a hard block of about 1,021 um by 208 um that serves four DDR5
 channels as eight 40-bit sub-channels. Its scheduler ports are on the north
 edge, its DFI ports on the south edge, the ring input and the TAP on the west
 edge and the ring output on the east edge. The chip carries three of these
@@ -127,10 +127,11 @@ is logged in the error log, which software reads and pops over the ring.
 Memory BIST
 -----------
 
-BIST runs a March C- on all 80 macros. On an idle block it is expected to
-take about 10,300 core cycles (not yet measured) and must take at most
-20,000. It destroys the contents of the mode tables and the
-write buffers but not of the DRAM. To run it through the TAP:
+BIST runs a March C- on all 80 macros. On an idle block the block testbench
+measures about 10,390 core cycles from the start scan to the status poll that
+shows done, an upper bound on the run itself, and the limit is 20,000. It
+destroys the contents of the mode tables and the write buffers but not of the
+DRAM. To run it through the TAP:
 
 #. Stop the scheduler traffic if you can. BIST otherwise waits until every
    request in flight has finished, which depends on ``dfi_cmd_ready``.

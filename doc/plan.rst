@@ -315,7 +315,8 @@ Units
      - Request and acknowledge handshake from ``ring_clk`` to ``clk``, and a
        registered bus to the eight partitions
    * - ``error_log``
-     - 16 entries in arrival order with a lost-event counter
+     - 16 entries and a lost-event counter, fed from one holding register
+       per partition
    * - ``jtag_tap``
      - IEEE 1149.1 controller with a 4-bit IR
    * - ``mbist_ctrl``
@@ -605,8 +606,8 @@ two-flop synchronizer wrapper (``sync_2ff``) or a four-phase handshake whose
 data is held stable while the request is up. The register bus crosses from
 ``ring_clk`` to ``clk`` by handshake. The BIST start crosses from ``tck`` to
 ``clk`` by a four-phase handshake, so that a TAP reset cannot fake a start,
-and the done flag returns through a synchronizer. Each clock comes from the input port of
-the same name.
+and the done flag returns through a synchronizer. Each clock comes from the
+input port of the same name.
 
 ``clk`` reaches the partitions through a balanced trunk along the north strip,
 with equal wire length to each partition's clock pin. The top's registers that
@@ -666,10 +667,13 @@ Resets
 Flops use synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. Each reset pin drives a two-flop reset synchronizer
 (``reset_sync``) in its own clock, and ``test_mode`` bypasses it so that the
-tester controls reset. The synchronized core reset reaches the partitions
-through 16 register stages, and each partition registers its ``rst_n`` once
-more. The TAP's flops keep the asynchronous reset on ``trst_n`` that
-IEEE 1149.1 requires and are not scanned.
+tester controls reset. The synchronized core reset travels east with the
+register bus, one stage for each pair of partitions (one to four stages), and
+each partition registers its ``rst_n`` once more. The top's own core logic
+leaves reset six cycles after the synchronizer releases it, after partition 7,
+so that no bus transfer meets a partition in reset. The TAP's flops keep the
+asynchronous reset on ``trst_n`` that IEEE 1149.1 requires and are not
+scanned.
 
 A core reset clears the pipeline, the tracker, the queues and the free list,
 and then sweeps the mode table to full-line mode in 256 cycles, one word per
@@ -718,8 +722,9 @@ so the partitions stay locked until a core reset, which sweeps the mode table
 again. The result (done, pass and the 80-bit fail map) is copied into the
 TAP's status register, which only ``trst_n`` and the next start clear, so it
 is still readable after that core reset. A drain that waits on a long stretch
-of ``dfi_cmd_ready`` low is outside the 20,000-cycle figure, which is measured
-on an idle start.
+of ``dfi_cmd_ready`` low is outside the 20,000-cycle limit. The block
+testbench measures an upper bound of the run on an idle block, as the
+interface chapter defines in section Figures.
 
 Floorplan
 ---------
@@ -731,25 +736,26 @@ The macro sizes come from the kit's LEF files. The ``fakeram_256x64`` is
 16.72 um wide and 42.0 um tall, and each ``fakeregfile_64x64`` is 8.36 um by
 28.0 um. Both have every signal pin on their west edge and obstructions up to
 M4. Ten macros in one row would be 92 um wide before pin channels and 117 um
-with them, which does not fit, so they form a band of two rows across the
-middle of the partition:
+with them, which does not fit.
 
-- The north row holds the mode-table RAM and four register files, 50.2 um of
-  macros.
-- The south row holds five register files, 41.8 um of macros.
+The macros stand in two columns along the west and east edges of the
+partition:
 
-Each row is built from face-to-face pairs (one macro mirrored) that share a pin
-channel of at least 5 um for access and hold buffers. Five macros need three
-channels, so the rows are about 65 um and 57 um wide. The band is
-42 + 28 + 2 = 72 um tall, with a 2 um gap between the rows. The 512-bit
-response and the 576-bit write buffer read data cross the band on M5 and M6,
-above the macro obstructions.
+- The west column holds the mode-table RAM and data register files 1 to 4,
+  mirrored so that their pins face east.
+- The east column holds data register files 5 to 8 and the mask register
+  file, with their pins facing west.
 
-The intake, tracker and response registers sit north of the band. The merge
-stage sits beside the write buffer, and the check generator, decoder and
-gearbox sit south of it, next to the DFI pins. Placement compares this
-arrangement with macros in columns along the west and east edges, and the
-choice follows congestion and timing.
+Each macro keeps a pin channel of at least 5 um on its pin side for access and
+hold buffers. A column of five macros needs 163 um of height, so the
+partition is tall and narrow. The standard cells fill the middle between the
+columns, and the scheduler and DFI buses run north to south there without
+crossing a macro.
+
+A first arrangement put the macros in a band of two rows across the middle,
+72 um tall. It fit, but its global route overflowed over the north row, where
+only M5 crosses the macros from north to south, so placement chose the
+columns (design review, R17).
 
 .. list-table:: Partition area at 54% utilization
    :header-rows: 1
@@ -757,26 +763,28 @@ choice follows congestion and timing.
 
    * - Item
      - Area
-   * - Outline, 105 um × 145 um
-     - 15,225 um²
+   * - Core, 100.7 um × 168.5 um
+     - 16,968 um²
    * - Cells and macros at 54%
-     - 8,222 um²
+     - 9,163 um²
    * - Macros, 702 + 9 × 234
      - 2,809 um²
    * - Left for standard cells
-     - 5,413 um²
-   * - Flops the plan names (pipeline stages, read-return queue, skid buffer,
-       tracker), about 7,400 SDFHx1 at 0.36 um² each
-     - about 2,700 um²
+     - 6,354 um²
+   * - Flops of the first synthesis, 9,417 scan flops at 0.3645 um² each
+     - about 3,430 um²
 
-The utilization counts cells and macros. The outline is set from the first
-synthesis at 54%, and the cell count may come out above the 26,000 estimate.
-The figures above are estimates until that synthesis, and if the count is off
-the outline changes, with neither padding nor cut function.
+The utilization counts cells and macros, and the core is sized from the
+first synthesis at 54%. That synthesis gave 44,966 cells at a tracker depth of
+16, against the early estimate of 26,000. The flops are the main cause, most
+of them in the gearbox and the pipeline. No tracker depth in the accepted
+range comes near the estimate, so depth 16 is kept and the outline follows the
+count, with neither padding nor cut function (design review, R18). With its
+die margins the partition's abstract is 105.4 um × 172.8 um.
 
 The scheduler, register, error and BIST pins are on the north edge, about
-1,290 signal pins over 105 um. M5 alone offers 2,187 tracks there (48 nm
-pitch), so the pins take 59% of them, and M3 (36 nm pitch) adds 2,916 tracks
+1,290 signal pins over 100.7 um. M5 alone offers 2,097 tracks there (48 nm
+pitch), so the pins take 62% of them, and M3 (36 nm pitch) adds 2,797 tracks
 if pin spacing needs them. The DFI and scan pins (719) are on the south edge.
 Pins are spread over the columns where their bits are used. The partition
 routes M1 to M6.
@@ -804,25 +812,31 @@ other zones are:
    * - Item
      - Size
    * - West zone, channel, 8 partitions, 7 channels, channel, east zone:
-       45 + 10 + 840 + 70 + 10 + 42
-     - 1,017 um
-   * - Width with the die margin at each end
-     - about 1,050 um
-   * - Height, partition plus north strip: 145 + 30
-     - 175 um
+       44.9 + 9.9 + 8 × 105.4 + 7 × 9.9 + 9.9 + 42.3
+     - 1,020 um
+   * - Die width as placed
+     - 1,021.0 um
+   * - Height, port buffer band, partition and north strip: 4.3 + 172.8 + 30
+     - 207 um
+   * - Die height as placed
+     - 208.2 um
 
-The block is six times as wide as it is tall. The keep-out is 40 um tall,
-10 um more than the strip, which is why the east zone holds no partition.
-No cell, wire or power shape enters the keep-out, and partition 7's scheduler
-pins lie west of it.
+The band under the partitions (16 rows) holds a buffer for every DFI and scan
+port on the south edge. The block is about 4.9 times as wide as it is tall,
+because the side columns make the partition taller than first planned. The
+keep-out is 40 um tall, 10 um more than the strip, which is why the east zone
+holds no partition. No cell, wire or power shape enters the keep-out, and
+partition 7's scheduler pins lie west of it.
 
 Every east-west wire of the top runs in the north strip on M4 and M6, because
 the partitions own M1 to M6 below. Register responses are OR-combined at each
 stage, since only one partition answers at a time, so about 600 wires cross
 the strip's west end. A 30 um strip offers 625 tracks on M4 (48 nm pitch) and
 468 on M6 (64 nm pitch), 1,093 in all. A 20 um strip would offer 728, fewer
-than the 822 wires before the OR-combining. The strip's height is confirmed by
-a global route of the top floorplan. The top routes signals up to M7, and M8
+than the 822 wires before the OR-combining. The global route of the top,
+placed around the partition's abstract, ended with no overflow and found 672
+wires at the strip's west end, against the 819 tracks that M4 and M6 keep
+after the router's 25% adjustment. The top routes signals up to M7, and M8
 and M9 carry the power mesh.
 
 Power grid and IR drop
