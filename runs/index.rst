@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run that decided something. Records of the runs are in this
+folder, named after the level and the question. WNS and TNS are setup slack at
+SS with estimated wires, ideal clocks, the 28 ps uncertainty and 5% derates
+(10% on the typical-only macros). Hold is read with ideal clocks, so it only
+shows that no path is absurdly short. No run has reached detailed routing, so
+there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - ecc_part, RTL of 20:48, band
+     - placement and global route
+     - -513.5
+     - -228,315
+     - 22.0
+     - 8,194
+     - not run
+     - 7,534
+     - ecc_part macro arrangement
+   * - P2
+     - ecc_part, same RTL, side columns
+     - placement and global route
+     - -551.7
+     - -120,608
+     - 22.7
+     - 0
+     - not run
+     - not recorded
+     - ecc_part macro arrangement
+   * - P3
+     - ecc_part, RTL of 21:52, no timing repair
+     - placement
+     - -286.3
+     - -38,314
+     - 24.5
+     - 0
+     - not run
+     - 7,386
+     - ecc_part first placement
+   * - P4
+     - ecc_part, RTL of 21:52, with timing repair
+     - placement and global route
+     - -47.0
+     - -561
+     - 24.5
+     - 0
+     - not run
+     - 7,386
+     - ecc_part first placement
+   * - P5
+     - ecc_part, commit ea000cb, clean checkout
+     - placement and global route
+     - -12.5
+     - -75
+     - 24.0
+     - 0
+     - not run
+     - 7,386
+     - ecc_part placement on a clean checkout
+   * - T1
+     - darwen_ecc on the P4 abstract
+     - placement and global route
+     - -138.6
+     - -2,204
+     - 42.7
+     - see record
+     - not run
+     - 2,981 (top cells)
+     - darwen_ecc placement on the partition abstract
