@@ -7,6 +7,17 @@ synth = "build/darwen_ecc/synth/darwen_ecc.v"
 odb = "build/darwen_ecc/final.odb"
 gds = "build/darwen_ecc/final.gds"
 
+# Scan ports, timed only in shift mode, and the drive and load of every port
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

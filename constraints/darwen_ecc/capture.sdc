@@ -1,0 +1,4 @@
+# At-speed capture constraints
+
+set sdc_mode capture
+source [file join [file dirname [info script]] func.sdc]

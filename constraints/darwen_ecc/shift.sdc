@@ -1,0 +1,4 @@
+# Scan shift constraints
+
+set sdc_mode shift
+source [file join [file dirname [info script]] func.sdc]

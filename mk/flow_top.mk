@@ -1,0 +1,105 @@
+# Top-level flow targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+
+# Heavy runs take four pinned cores
+TOP_CPUS ?= 0-3
+TOP_RUN := taskset -c $(TOP_CPUS)
+TOP_OPENROAD := cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit
+
+TOP_BUILD := $(FLOW_ROOT)/build/darwen_ecc
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/designs/darwen_ecc.json"))["files"]))')
+TOP_SETUP := flow/darwen_ecc/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_SDC := $(wildcard constraints/darwen_ecc/*.sdc)
+
+# The partition's abstract comes from its placed database until it is routed
+PART_BUILD := $(FLOW_ROOT)/build/ecc_part
+ABSTRACT_SOURCE ?= $(PART_BUILD)/place.odb
+PART_VIEWS := $(PART_BUILD)/views
+PART_LEF := $(PART_VIEWS)/ecc_part.lef
+PART_LIBS := $(foreach tag,SS TT FF,$(PART_VIEWS)/ecc_part_$(tag).lib)
+
+# Record the content of a stage's inputs
+# The stamp is rewritten only when a hash changes, so an untouched input
+# does not rerun the stage.
+define top_stamp
+	@mkdir -p $(dir $@)
+	@cd $(FLOW_ROOT) && sha256sum $(2) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: ecc_part-abstract darwen_ecc-synth darwen_ecc-floorplan darwen_ecc-power darwen_ecc-place \
+	darwen_ecc-groute darwen_ecc-early darwen_ecc-early-synth darwen_ecc-clean TOP_FORCE
+
+ecc_part-abstract: $(PART_LEF) $(PART_LIBS)
+darwen_ecc-synth: $(TOP_BUILD)/synth/darwen_ecc.v
+darwen_ecc-floorplan: $(TOP_BUILD)/floorplan.odb
+darwen_ecc-power: $(TOP_BUILD)/power.odb
+darwen_ecc-place: $(TOP_BUILD)/place.odb
+darwen_ecc-groute: $(TOP_BUILD)/groute.odb
+
+# Partition abstract, one session per corner
+$(PART_VIEWS)/abstract.inputs.sha256: TOP_FORCE
+	$(call top_stamp,the abstract,flow/abstract.tcl constraints/ecc_part/func.sdc $(wildcard flow/lib/*.tcl))
+
+$(PART_VIEWS)/ecc_part_%.lib: $(ABSTRACT_SOURCE) $(PART_VIEWS)/abstract.inputs.sha256
+	@mkdir -p $(PART_BUILD)/logs
+	cd $(FLOW_ROOT) && ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DESIGN=ecc_part \
+	  ABSTRACT_CORNER=$(if $(filter SS,$*),slow,$(if $(filter TT,$*),typical,fast)) \
+	  $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit flow/abstract.tcl 2>&1 | tee $(PART_BUILD)/logs/abstract_$*.log
+
+$(PART_LEF): $(PART_VIEWS)/ecc_part_SS.lib
+
+# Synthesis of the top around the partition
+$(TOP_BUILD)/synth/inputs.sha256: TOP_FORCE
+	$(call top_stamp,top synthesis,designs/darwen_ecc.json designs/ecc_part.json $(TOP_RTL) flow/darwen_ecc/synth.tcl $(wildcard flow/lib/*.tcl))
+
+$(TOP_BUILD)/synth/darwen_ecc.v: $(TOP_BUILD)/synth/inputs.sha256
+	@mkdir -p $(TOP_LOGS)
+	cd $(FLOW_ROOT) && DESIGN=darwen_ecc SYNTH_PERIOD_NS=0.937 $(TOP_RUN) $(YOSYS) -q -c flow/darwen_ecc/synth.tcl 2>&1 | tee $(TOP_LOGS)/synth.log
+
+# Floorplan, power grid and placement
+$(TOP_BUILD)/floorplan.inputs.sha256: TOP_FORCE
+	$(call top_stamp,the top floorplan,flow/darwen_ecc/floorplan.tcl $(TOP_SETUP))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/darwen_ecc.v $(PART_LEF) $(TOP_BUILD)/floorplan.inputs.sha256
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_OPENROAD) flow/darwen_ecc/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/floorplan.log
+
+$(TOP_BUILD)/power.inputs.sha256: TOP_FORCE
+	$(call top_stamp,the top power grid,flow/darwen_ecc/power.tcl $(TOP_SETUP))
+
+$(TOP_BUILD)/power.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/power.inputs.sha256
+	$(TOP_OPENROAD) flow/darwen_ecc/power.tcl 2>&1 | tee $(TOP_LOGS)/power.log
+
+$(TOP_BUILD)/place.inputs.sha256: TOP_FORCE
+	$(call top_stamp,the top placement,flow/darwen_ecc/place.tcl $(TOP_SETUP) $(TOP_SDC))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/power.odb $(PART_LIBS) $(TOP_BUILD)/place.inputs.sha256
+	$(TOP_OPENROAD) flow/darwen_ecc/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
+
+# Global route of the placed top, for the north strip's overflow
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/darwen_ecc/route.tcl
+	cd $(FLOW_ROOT) && ROUTE_STAGES=global QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc \
+	  $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit flow/darwen_ecc/route.tcl 2>&1 | tee $(TOP_LOGS)/groute.log
+
+# Early sign-off on the placed top, or on its netlist
+darwen_ecc-early: $(TOP_BUILD)/place.odb
+	cd $(FLOW_ROOT) && $(TOP_RUN) $(SIGNOFF) run signoff/darwen_ecc.toml -j 4 --early build/darwen_ecc/place.odb \
+	  --out build/signoff/darwen_ecc.early 2>&1 | tee $(TOP_LOGS)/early.log
+
+darwen_ecc-early-synth: $(TOP_BUILD)/synth/darwen_ecc.v
+	cd $(FLOW_ROOT) && $(TOP_RUN) $(SIGNOFF) run signoff/darwen_ecc.toml -j 4 --early build/darwen_ecc/synth/darwen_ecc.v \
+	  --out build/signoff/darwen_ecc.early 2>&1 | tee $(TOP_LOGS)/early_synth.log
+
+darwen_ecc-clean:
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.png $(TOP_BUILD)/*.sha256 $(TOP_BUILD)/reports $(TOP_LOGS)
+
+TOP_FORCE:
