@@ -95,7 +95,7 @@ darwen_ecc-early: $(TOP_BUILD)/place.odb
 	cd $(FLOW_ROOT) && $(TOP_RUN) $(SIGNOFF) run signoff/darwen_ecc.toml -j 4 --early build/darwen_ecc/place.odb \
 	  --out build/signoff/darwen_ecc.early 2>&1 | tee $(TOP_LOGS)/early.log
 
-darwen_ecc-early-synth: $(TOP_BUILD)/synth/darwen_ecc.v
+darwen_ecc-early-synth: $(TOP_BUILD)/synth/darwen_ecc.v $(PART_LEF) $(PART_LIBS)
 	cd $(FLOW_ROOT) && $(TOP_RUN) $(SIGNOFF) run signoff/darwen_ecc.toml -j 4 --early build/darwen_ecc/synth/darwen_ecc.v \
 	  --out build/signoff/darwen_ecc.early 2>&1 | tee $(TOP_LOGS)/early_synth.log
 
