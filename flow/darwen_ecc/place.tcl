@@ -36,25 +36,27 @@ estimate_parasitics -placement
 repair_design -max_wire_length 100
 step "repair_design done, [llength [$block getInsts]] instances"
 
-# Adopt the cells left inside the west-zone fence
+# Adopt the cells left inside each fence
 # Port and repair buffers join no group, and the legalizer cannot place a
 # stranger inside an exclusive fence, so each one there joins the fence.
-set group [$block findGroup west_zone]
-set fence [lindex [[$block findRegion west_zone] getBoundaries] 0]
 set adopted 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
-        $group addInst $inst
-        incr adopted
+foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    set fence [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
+            $group addInst $inst
+            incr adopted
+        }
     }
 }
-step "$adopted cells inside the fence joined it"
+step "$adopted cells inside the fences joined them"
 
 # Legalize
 detailed_placement
