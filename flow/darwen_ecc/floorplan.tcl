@@ -202,7 +202,7 @@ dict for {key members} $stage_members {
     set part_middle [expr {$core_margin + $west_zone + $channel + $part * $part_pitch + $part_width / 2.0}]
     set stage_x [expr {$west_edge + ($part_middle - $west_edge) * ($stage + 1) / double($depth + 1)}]
     set stage_bottom [expr {$strip_bottom + 2.16 + $part * 3.24}]
-    set box [list [expr {$stage_x - 6.0}] $stage_bottom [expr {$stage_x + 6.0}] [expr {$stage_bottom + 2.7}]]
+    set box [list [expr {$stage_x - 12.0}] $stage_bottom [expr {$stage_x + 12.0}] [expr {$stage_bottom + 2.7}]]
     set region [odb::dbRegion_create $block "pipe_${part}_${stage}"]
     odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
     $region setRegionType EXCLUSIVE
