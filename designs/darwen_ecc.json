@@ -66,7 +66,11 @@
       "+test=ring",
       "+test=errlog",
       "+test=resets",
-      "+test=tap"
+      "+test=tap",
+      "+test=traffic",
+      "+test=errors",
+      "+test=bist_fault +macro_fault=u_part5.u_write_buffer.g_macro6,45,17",
+      "+test=bist_fault +macro_fault=u_macro,37,4,disturb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,6 +47,11 @@ module darwen_ecc_tb;
   localparam int READY_LAST = 300;
   localparam int BIST_LIMIT = 20000;
 
+  // Partition rate with alternating reads and full-line writes
+  localparam int RATE_WINDOW = 2000;
+  localparam real LINES_PER_KCYCLE = 950.0;
+  localparam int ENCODE_WAIT_LIMIT = 16;
+
   // Take the start request as made at the rising TCK edge that leaves Update-DR, one TCK period
   // (22 core cycles) after the edge that enters it. The block does not start earlier.
   localparam int UPDATE_TO_START = 22;
@@ -205,6 +210,20 @@ module darwen_ecc_tb;
     while (sectors == 4'h0 || sectors == 4'hF);
     for (int s = 0; s < 4; s++)
       mask[16*s +: 16] = {16{sectors[s]}};
+    return mask;
+  endfunction
+
+  // Draw bytes in some sectors, never a whole sector
+  function automatic mask_t random_sparse_mask();
+    logic [3:0] sectors;
+    mask_t mask;
+    do
+      sectors = 4'($urandom());
+    while (sectors == 4'h0);
+    mask = '0;
+    for (int s = 0; s < 4; s++)
+      if (sectors[s])
+        mask[16*s +: 16] = (16'($urandom()) & 16'h7FFF) | 16'h0001;
     return mask;
   endfunction
 
@@ -762,6 +781,8 @@ module darwen_ecc_tb;
       inject = '0;
       if ($urandom_range(99, 0) < error_percent)
         inject = device_error($urandom_range(9, 0), {$urandom(), $urandom() | 1});
+      if (inject != '0 && parts[p].line_sector_mode(addr) && $urandom_range(1, 0))
+        inject = byte_error($urandom_range(79, 0), 8'($urandom_range(255, 1)));
       if ($urandom_range(99, 0) < read_percent)
         void'(parts[p].push_read(addr, inject));
       else if ($urandom_range(99, 0) >= partial_percent)
@@ -1503,6 +1524,438 @@ module darwen_ecc_tb;
     drain();
   endtask
 
+  // Partition traffic in every partition at once
+
+  task automatic set_mode_all(int region, bit sector_mode);
+    foreach (parts[p])
+      set_mode(p, region, sector_mode);
+  endtask
+
+  function automatic void ready_bursts(int mode, int burst_max = 300);
+    foreach (parts[p]) begin
+      parts[p].ready_mode = mode;
+      parts[p].ready_burst_max = burst_max;
+      parts[p].ready_count = 0;
+      parts[p].cmd_ready = 1;
+    end
+  endfunction
+
+  function automatic void hold_ready_low(bit low);
+    foreach (parts[p])
+      parts[p].ready_force_low = low;
+  endfunction
+
+  function automatic int most_queued();
+    int most;
+    most = 0;
+    foreach (parts[p])
+      if (parts[p].send_queue.size() > most)
+        most = parts[p].send_queue.size();
+    return most;
+  endfunction
+
+  function automatic int fewest_rmw_in_flight();
+    int fewest;
+    fewest = parts[0].rmw_in_flight;
+    foreach (parts[p])
+      if (parts[p].rmw_in_flight < fewest)
+        fewest = parts[p].rmw_in_flight;
+    return fewest;
+  endfunction
+
+  // Queue traffic in small batches, so no port runs dry and no queue grows long
+  task automatic feed_all(int count, int regions, int lines, int read_percent, int partial_percent,
+                          int error_percent = 0);
+    for (int i = 0; i < count; i += 16) begin
+      traffic_all(16, regions, lines, read_percent, partial_percent, error_percent);
+      while (most_queued() > 16)
+        tick();
+    end
+  endtask
+
+  task automatic forget_reports();
+    foreach (parts[p])
+      parts[p].logged.delete();
+  endtask
+
+  task automatic report_partitions(string label);
+    foreach (parts[p])
+      $display("%s: partition %0d has %0d requests open, %0d queued, %0d sub-line writes in flight",
+               label, p, parts[p].outstanding(), parts[p].send_queue.size(), parts[p].rmw_in_flight);
+  endtask
+
+  // Keep a read or a full-line write to a new line offered in every cycle
+  task automatic keep_alternating(ref int next_line [PARTS]);
+    foreach (parts[p])
+      while (parts[p].send_queue.size() < 4) begin
+        if (next_line[p] % 2 == 0)
+          void'(parts[p].push_read(line_address(7, next_line[p])));
+        else
+          void'(parts[p].push_write(line_address(7, next_line[p]), random_data(), '1));
+        next_line[p]++;
+      end
+  endtask
+
+  task automatic test_traffic();
+    bit [27:0] high;
+    int waited;
+    int next_line [PARTS];
+    real rate;
+    real lowest_rate;
+
+    $display("traffic: alternating reads and full-line writes in every partition, rate over 2000 cycles");
+    foreach (next_line[p])
+      next_line[p] = 0;
+    for (int i = 0; i < 500 + RATE_WINDOW; i++) begin
+      if (i == 500)
+        foreach (parts[p])
+          parts[p].start_window();
+      keep_alternating(next_line);
+      tick();
+    end
+    lowest_rate = 1000.0;
+    foreach (parts[p]) begin
+      parts[p].stop_window();
+      rate = parts[p].window_rate(parts[p].window_lines);
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      if (rate < LINES_PER_KCYCLE)
+        fail($sformatf("partition %0d moved %0.1f lines per 1000 cycles", p, rate));
+      if (parts[p].max_encode_wait > ENCODE_WAIT_LIMIT)
+        fail($sformatf("partition %0d held a full-line write %0d cycles before its command", p, parts[p].max_encode_wait));
+    end
+    $display("traffic: lowest rate %0.1f lines per 1000 cycles", lowest_rate);
+    drain();
+
+    $display("traffic: regions 1 and 3 in sector mode in every partition");
+    set_mode_all(1, 1);
+    set_mode_all(3, 1);
+
+    $display("traffic: 76 writes offered to every partition while dfi_cmd_ready is low");
+    hold_ready_low(1);
+    foreach (parts[p]) begin
+      for (int i = 0; i < 60; i++)
+        void'(parts[p].push_write(line_address(i % 4, 64 + i), random_data(), '1));
+      for (int i = 0; i < 8; i++)
+        void'(parts[p].push_write(line_address(1 + 2 * (i % 2), 140 + i), random_data(), random_sector_mask()));
+      for (int i = 0; i < 8; i++)
+        void'(parts[p].push_write(line_address(i % 4, 150 + i), random_data(), random_partial_mask()));
+    end
+    tick(200);
+    report_partitions("traffic");
+    foreach (parts[p])
+      if (parts[p].send_queue.size() == 0)
+        fail($sformatf("partition %0d accepted all 76 writes with dfi_cmd_ready low", p));
+    hold_ready_low(0);
+    drain();
+    foreach (parts[p]) begin
+      for (int i = 0; i < 60; i++)
+        void'(parts[p].push_read(line_address(i % 4, 64 + i)));
+      for (int i = 0; i < 8; i++)
+        void'(parts[p].push_read(line_address(1 + 2 * (i % 2), 140 + i)));
+      for (int i = 0; i < 8; i++)
+        void'(parts[p].push_read(line_address(i % 4, 150 + i)));
+    end
+    drain();
+
+    // Give the parked lines different sectors and poison, so that every entry must keep its own.
+    $display("traffic: sub-line writes in flight, then dfi_cmd_ready low for 300 cycles");
+    foreach (parts[p])
+      for (int i = 0; i < 24; i++)
+        void'(parts[p].push_write(line_address(1 + 2 * (i % 2), 300 + i), random_data(), '1));
+    drain();
+    foreach (parts[p])
+      for (int i = 0; i < 24; i++)
+        void'(parts[p].push_write(line_address(1 + 2 * (i % 2), 300 + i), random_data(), random_sparse_mask(),
+                                  i % 3 == 0 ? byte_error(3, 8'h11) ^ byte_error(9, 8'h60) : '0));
+    waited = 0;
+    while (fewest_rmw_in_flight() < 16 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    hold_ready_low(1);
+    report_partitions("traffic");
+    tick(300);
+    hold_ready_low(0);
+    foreach (parts[p])
+      for (int i = 0; i < 24; i++)
+        void'(parts[p].push_read(line_address(1 + 2 * (i % 2), 300 + i)));
+    drain();
+
+    $display("traffic: a request to the line of each tracker entry");
+    for (int entry = 0; entry < 16; entry++) begin
+      high = entry % 2 == 0 ? 28'hFFF_FFFF : 28'h000_0001;
+      foreach (parts[p]) begin
+        for (int i = 0; i < 16; i++)
+          void'(parts[p].push_write({high, 6'(i)}, random_data(), random_partial_mask()));
+        void'(parts[p].push_read({high, 6'(entry)}));
+        void'(parts[p].push_write({high, 6'(entry)}, random_data(), random_partial_mask()));
+      end
+      drain();
+    end
+
+    $display("traffic: random traffic over four lines with dfi_cmd_ready bursts");
+    ready_bursts(1, 40);
+    feed_all(240, 2, 2, 40, 60, 5);
+    drain();
+
+    $display("traffic: mixed traffic with dfi_cmd_ready low for up to 200 cycles");
+    ready_bursts(1, 200);
+    feed_all(320, 4, 48, 30, 70, 5);
+    drain();
+    ready_bursts(0);
+    forget_reports();
+  endtask
+
+  // Store a line, then corrupt it in the DRAM model of every partition
+  task automatic store_and_corrupt(int region, int offset, line_t pattern);
+    foreach (parts[p])
+      void'(parts[p].push_write(line_address(region, offset), random_data(), '1));
+    drain();
+    foreach (parts[p])
+      parts[p].corrupt(line_address(region, offset), pattern);
+  endtask
+
+  task automatic test_errors();
+    bit [33:0] addr;
+    line_t pattern;
+    int first;
+    int second;
+    int converted;
+
+    set_mode_all(1, 1);
+    $display("errors: every single-device error in full-line mode");
+    foreach (parts[p])
+      for (int device = 0; device < 10; device++)
+        for (int trial = 0; trial < 2; trial++) begin
+          addr = line_address(0, 16 * device + trial);
+          void'(parts[p].push_write(addr, random_data(), '1));
+          void'(parts[p].push_read(addr, device_error(device, trial == 0 ? 64'h1 << $urandom_range(63, 0)
+                                                                       : {$urandom(), $urandom() | 1})));
+        end
+    drain();
+
+    $display("errors: device errors under sub-line writes");
+    foreach (parts[p])
+      for (int device = 0; device < 10; device++) begin
+        addr = line_address(0, 200 + device);
+        void'(parts[p].push_write(addr, random_data(), random_partial_mask(), device_error(device, {$urandom(), $urandom() | 1})));
+        void'(parts[p].push_read(addr));
+      end
+    drain();
+
+    $display("errors: every single byte error in sector mode");
+    foreach (parts[p])
+      for (int index = 0; index < 80; index++) begin
+        addr = line_address(1, index);
+        void'(parts[p].push_write(addr, random_data(), '1));
+        void'(parts[p].push_read(addr, byte_error(index, 8'($urandom_range(255, 1)))));
+        void'(parts[p].push_read(addr, byte_error(index, 8'h1 << (index % 8))));
+      end
+    drain();
+
+    $display("errors: double byte errors in sector mode, read and merged");
+    foreach (parts[p])
+      for (int trial = 0; trial < 16; trial++) begin
+        addr = line_address(1, 100 + trial);
+        first = $urandom_range(79, 0);
+        do
+          second = $urandom_range(79, 0);
+        while (second == first);
+        pattern = byte_error(first, 8'($urandom_range(255, 1))) ^ byte_error(second, 8'($urandom_range(255, 1)));
+        void'(parts[p].push_write(addr, random_data(), '1));
+        void'(parts[p].push_read(addr, pattern));
+        if (trial % 2 == 0)
+          void'(parts[p].push_write(addr, random_data(), random_partial_mask(), pattern));
+      end
+    drain();
+
+    $display("errors: poison written over uncorrectable lines of both modes");
+    store_and_corrupt(0, 300, device_error(2, 64'h10) ^ device_error(5, 64'h300));
+    store_and_corrupt(1, 300, byte_error(33, 8'h41) ^ byte_error(40, 8'h07) ^ byte_error(5, 8'h80));
+    foreach (parts[p]) begin
+      addr = line_address(0, 300);
+      void'(parts[p].push_read(addr));
+      void'(parts[p].push_write(addr, random_data(), random_partial_mask()));
+      void'(parts[p].push_read(addr));
+      void'(parts[p].push_write(addr, random_data(), '1));
+      void'(parts[p].push_read(addr));
+      addr = line_address(1, 300);
+      void'(parts[p].push_read(addr));
+      void'(parts[p].push_write(addr, random_data(), 64'h0000_0000_0000_0F0F));
+      void'(parts[p].push_read(addr));
+      void'(parts[p].push_write(addr, random_data(), 64'h0000_FFFF_0000_0000));
+      void'(parts[p].push_read(addr));
+    end
+    drain();
+
+    $display("errors: full-line lines read and merged after a change to sector mode");
+    foreach (parts[p])
+      for (int i = 0; i < 16; i++)
+        void'(parts[p].push_write(line_address(5, i), random_data(), '1));
+    drain();
+    set_mode_all(5, 1);
+    foreach (parts[p]) begin
+      for (int i = 0; i < 16; i++)
+        void'(parts[p].push_read(line_address(5, i)));
+      for (int i = 0; i < 6; i++)
+        void'(parts[p].push_write(line_address(5, i), random_data(), random_partial_mask()));
+      for (int i = 6; i < 10; i++)
+        void'(parts[p].push_write(line_address(5, i), random_data(), random_sector_mask()));
+      for (int i = 0; i < 16; i++)
+        void'(parts[p].push_read(line_address(5, i)));
+    end
+    drain();
+
+    $display("errors: sector lines read and merged after a change back to full-line mode");
+    foreach (parts[p])
+      for (int i = 16; i < 32; i++)
+        void'(parts[p].push_write(line_address(5, i), random_data(), '1));
+    drain();
+    set_mode_all(5, 0);
+    foreach (parts[p]) begin
+      for (int i = 16; i < 32; i++)
+        void'(parts[p].push_read(line_address(5, i)));
+      for (int i = 16; i < 24; i++)
+        void'(parts[p].push_write(line_address(5, i), random_data(), random_partial_mask()));
+      for (int i = 16; i < 32; i++)
+        void'(parts[p].push_read(line_address(5, i)));
+    end
+    drain();
+    foreach (parts[p]) begin
+      converted = parts[p].mismatch_seen;
+      if (converted < 32)
+        fail($sformatf("partition %0d read only %0d lines through the other-mode rule", p, converted));
+    end
+
+    $display("errors: random device and byte errors in mixed traffic");
+    feed_all(320, 2, 64, 50, 40, 10);
+    drain();
+    forget_reports();
+  endtask
+
+  // Run BIST with the macro fault that +macro_fault injects into the models
+
+  function automatic string plain_text(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] != "[" && text[i] != "]" && text[i] != "\\" && text[i] != " ")
+        result = {result, text.substr(i, i)};
+    return result;
+  endfunction
+
+  function automatic bit has_text(string text, string part);
+    string window;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      window = text.substr(i, i + part.len() - 1);
+      if (window == part)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] bist_background(int background);
+    case (background)
+      0: return 64'h0000_0000_0000_0000;
+      1: return 64'h5555_5555_5555_5555;
+      2: return 64'h3333_3333_3333_3333;
+      default: return 64'h0F0F_0F0F_0F0F_0F0F;
+    endcase
+  endfunction
+
+  // A disturbed bit shows only where the first write of a background keeps it at 1, because
+  // every other March C- write inverts the word.
+  function automatic bit disturb_seen(int bit_index);
+    logic [63:0] previous;
+    logic [63:0] next;
+    for (int background = 1; background < 4; background++) begin
+      previous = bist_background(background - 1);
+      next = bist_background(background);
+      if (previous[bit_index] && next[bit_index])
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [79:0] expected_fail_map(string spec, output bit valid);
+    string fields [$];
+    string field;
+    string path;
+    logic [79:0] map;
+    int word;
+    int bit_index;
+    string kind;
+    bit seen;
+
+    field = "";
+    for (int i = 0; i <= spec.len(); i++)
+      if (i == spec.len() || spec[i] == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, spec.substr(i, i)};
+      end
+    valid = fields.size() >= 3;
+    if (!valid)
+      return '0;
+    field = fields[1];
+    word = field.atoi();
+    field = fields[2];
+    bit_index = field.atoi();
+    kind = fields.size() >= 4 ? fields[3] : "stuck1";
+
+    // Name the macros as the models see themselves
+    map = '0;
+    for (int p = 0; p < PARTS; p++)
+      for (int m = 0; m < 10; m++) begin
+        if (m == 0)
+          path = $sformatf("darwen_ecc_tb.dut.u_part%0d.u_mode_table.u_ram.u_macro", p);
+        else
+          path = $sformatf("darwen_ecc_tb.dut.u_part%0d.u_write_buffer.g_macro%0d.u_regfile.u_macro", p, m - 1);
+        seen = word < (m == 0 ? 256 : 64) && (kind != "disturb" || disturb_seen(bit_index));
+        map[10 * p + m] = seen && has_text(path, plain_text(fields[0]));
+      end
+    return map;
+  endfunction
+
+  task automatic test_bist_fault();
+    string spec;
+    bit valid;
+    logic [79:0] fail_map;
+    logic [127:0] unused;
+    logic [31:0] status;
+    int start_cycle;
+    int bist_cycles;
+
+    if (!$value$plusargs("macro_fault=%s", spec)) begin
+      fail("bist_fault needs +macro_fault=<instance>,<word>,<bit>[,<kind>]");
+      return;
+    end
+    fail_map = expected_fail_map(spec, valid);
+    if (!valid || fail_map == '0) begin
+      fail($sformatf("+macro_fault=%s reaches no macro that BIST can see", spec));
+      return;
+    end
+    $display("bist_fault: fault %s, expected fail map %h", spec, fail_map);
+
+    $display("bist_fault: BIST from the TAP");
+    tap_load(IR_BIST_START);
+    tap_data(1, 128'h1, unused);
+    start_cycle = update_dr_cycle;
+    wait_bist_done(start_cycle, bist_cycles, status);
+    $display("bist_fault: done after %0d cycles, BLOCK_STATUS %h", bist_cycles, status);
+    if (status[3:1] !== 3'b010)
+      fail($sformatf("BLOCK_STATUS %h after BIST with a fault, expected done without pass", status));
+    check_bist_time(bist_cycles);
+
+    $display("bist_fault: fail map through BIST_STATUS after a core reset");
+    core_reset();
+    wait_ports_open();
+    check_bist_status({fail_map, 3'b001}, "after BIST with a fault and a core reset");
+    ring_expect(1'b0, BLOCK_STATUS, '0, RING_OK, 32'h10, '1);
+  endtask
+
   initial begin
     cycle = 0;
     bench_errors = 0;
@@ -1574,6 +2027,9 @@ module darwen_ecc_tb;
       "errlog": test_errlog();
       "resets": test_resets();
       "tap": test_tap();
+      "traffic": test_traffic();
+      "errors": test_errors();
+      "bist_fault": test_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
