@@ -158,60 +158,6 @@ dict for {name unused} $west_members {
 }
 step "west zone fence holds $west_flops registers and [expr {[dict size $west_members] - $west_flops}] gates"
 
-# Fence the ring output registers in the east zone, next to the ring-out pins
-# The ring leaves on the east edge with half of the 4 ns period outside, so
-# the long wire across the block must come before these registers.
-set ring_out_members {}
-foreach inst [$block getInsts] {
-    if {[string match {ring_out_*} [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        lappend ring_out_members $inst
-    }
-}
-set east_x [expr {$core_margin + $core_width - $east_zone + 1.08}]
-set east_box [list $east_x $core_margin [expr {$core_margin + $core_width}] [expr {$die_height - $fuse_keepout_size - 1.08}]]
-set region [odb::dbRegion_create $block ring_out_zone]
-odb::dbBox_create $region {*}[lmap value $east_box {ord::microns_to_dbu $value}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region ring_out_zone]
-foreach inst $ring_out_members {
-    $group addInst $inst
-}
-step "east zone fence holds [llength $ring_out_members] ring output registers"
-
-# Spread the west-bound report and fail pipelines along the strip
-# Stage s of partition p's pipeline (stage 0 arrives in the west zone) gets a
-# small fence at (s + 1) / (depth + 1) of the way from the west zone to the
-# partition's middle, in a row band of the strip of its own partition. A chain
-# of flops with nothing between them gives the placer no reason to spread
-# them, and it left one stage 900 um long. Names may carry escaped brackets.
-set stage_members {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_mbist_ctrl\.g_fail_pipe\\?\[(\d)\\?\]\.pipe_fail\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part [expr {$bit / 10}]" $inst
-    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_report\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part [expr {$bit / 43}]" $inst
-    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_valid\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part $bit" $inst
-    }
-}
-set west_edge [expr {$core_margin + $west_zone}]
-dict for {key members} $stage_members {
-    lassign $key part stage
-    set depth [expr {$part / 2 + 1}]
-    set part_middle [expr {$core_margin + $west_zone + $channel + $part * $part_pitch + $part_width / 2.0}]
-    set stage_x [expr {$west_edge + ($part_middle - $west_edge) * ($stage + 1) / double($depth + 1)}]
-    set stage_bottom [expr {$strip_bottom + 2.16 + $part * 3.24}]
-    set box [list [expr {$stage_x - 12.0}] $stage_bottom [expr {$stage_x + 12.0}] [expr {$stage_bottom + 2.7}]]
-    set region [odb::dbRegion_create $block "pipe_${part}_${stage}"]
-    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-    $region setRegionType EXCLUSIVE
-    set group [odb::dbGroup_create $region "pipe_${part}_${stage}"]
-    foreach inst $members {
-        $group addInst $inst
-    }
-}
-step "pipeline stages fenced along the strip: [dict size $stage_members]"
 
 # Place each partition's own pins straight above or below it
 # A port whose net reaches exactly one partition pin goes on the edge
