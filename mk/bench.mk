@@ -10,7 +10,7 @@ macro_models = sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv $(BENCH_DIR)/cells
 bench_flags = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -j $(JOBS)
 
 PART_TESTS = workload throughput errors mode backpressure resets hazards bist
-TOP_TESTS = bist bist_traffic ring errlog resets tap
+TOP_TESTS = bist bist_traffic ring errlog resets tap traffic errors
 
 .PHONY: depth-runs part-runs top-runs x-check clean-bench
 
@@ -37,7 +37,8 @@ depth-runs: $(BENCH_DIR)/cells/clock_gate_cell.sv
 	  echo "depth-runs: TRACKER_DEPTH $$depth passed"; \
 	done
 
-# Every run of a bench, as the sign-off tool runs them
+# Every run of a bench without extra plusargs; the bist_fault runs of the block
+# bench need theirs and run only under the sign-off tool
 $(BENCH_DIR)/part/Vecc_part_tb: tb/ecc_part_tb.sv tb/bench_code_pkg.svh tb/partition_checker.svh $(BENCH_DIR)/cells/clock_gate_cell.sv
 	$(VERILATOR) $(bench_flags) --top-module ecc_part_tb --Mdir $(BENCH_DIR)/part \
 	  tb/ecc_part_tb.sv $(call design_files,ecc_part) $(macro_models) > $(BENCH_DIR)/part.build.log 2>&1
