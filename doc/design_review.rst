@@ -68,10 +68,11 @@ column says what is missing.
        reset. Partition bench, run bist: ``bist_idle`` never rises with a
        request open.
 
-       Not covered yet: a fail map with a bit set, read through the TAP after
-       the core reset. No port or register of the block can inject a macro
-       fault, and the partition bench sets fail bits only at its own BIST
-       port.
+       Block bench, two runs bist_fault: the macro models take a
+       ``+macro_fault`` plusarg (instance text, word, bit and kind), and done,
+       pass = 0 and exactly the expected fail map are read through the TAP
+       after the core reset, for one stuck bit in one macro and for a
+       write-disturb fault in all 80 macros.
    * - R4
      - The RMW goal (190 per 1,000 cycles) was below the required one write
        every five cycles at 16 entries, and the loop took 81 cycles with a

@@ -867,7 +867,11 @@ its wrapper in ``rtl/common`` (``ram_256x64``, ``regfile_64x64``,
 ``clock_gate``, ``sync_2ff``, ``reset_sync``, and ``bist_collar`` for the BIST
 compare). Verilator 5 (``--binary --timing``) and Yosys with ``read_slang``
 must both accept every file. The simulation models of the two macros in
-``sim`` have the LEF's pins.
+``sim`` have the LEF's pins. For BIST tests they take the plusarg
+``+macro_fault=TEXT,WORD,BIT[,KIND]``: the model whose instance path contains
+TEXT (brackets dropped, so ``g_macro6`` matches ``g_macro[6]``) holds bit BIT
+of word WORD stuck at 1 (``stuck1``, the default) or 0 (``stuck0``), or clears
+it on any write that keeps it at 1 (``disturb``).
 
 The Python reference model in ``model`` gives the expected data, checks and
 status of every request, and the two Murphi models of the ordering rules sit
