@@ -81,3 +81,33 @@ there is no DRC count yet.
      - not run
      - 2,981 (top cells)
      - darwen_ecc placement on the partition abstract
+   * - T2
+     - darwen_ecc on the P5 abstract, commit 931ed5e
+     - placement
+     - -344.4
+     - -1,663
+     - 43.5
+     - not run
+     - not run
+     - not recorded
+     - darwen_ecc placement on the partition of commit ea000cb
+   * - T3
+     - as T2, stage fences along the strip
+     - stopped in global placement (GPL-0305)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     - same record
+   * - T4
+     - as T2, stages moved after global placement
+     - placement
+     - -945.0
+     - -55,698
+     - 42.8
+     - not run
+     - not run
+     - not recorded
+     - same record

@@ -28,64 +28,6 @@ step "ports buffered, [llength [$block getInsts]] instances"
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 step "global placement done"
 
-# Move the west-bound pipelines and the ring output registers
-# A chain of flops with nothing between them gives the placer no reason to
-# spread them, and it left one fail-map stage 900 um long. Stage s of
-# partition p's report and fail pipelines (stage 0 arrives in the west zone)
-# goes to (s + 1) / (depth + 1) of the way from the west zone to the
-# partition's middle, in a band of the north strip of its own. The ring
-# output registers go to the east zone, next to their pins, because half of
-# the 4 ns ring period lies outside the block. The legalizer settles them.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend partitions [list [$inst getName] $inst]
-    }
-}
-set part_middles {}
-foreach entry [lsort -dictionary -index 0 $partitions] {
-    set box [[lindex $entry 1] getBBox]
-    lappend part_middles [expr {([$box xMin] + [$box xMax]) / 2}]
-    set strip_bottom [$box yMax]
-}
-set west_edge [[lindex [[$block findRegion west_zone] getBoundaries] 0] xMax]
-set core [$block getCoreArea]
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-set stage_members {}
-set ring_out_members {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^u_mbist_ctrl\.g_fail_pipe\\?\[(\d)\\?\]\.pipe_fail\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part [expr {$bit / 10}]" $inst
-    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_report\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part [expr {$bit / 43}]" $inst
-    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_valid\\?\[(\d+)\\?\]} $name -> part bit]} {
-        dict lappend stage_members "$part $bit" $inst
-    } elseif {[string match {ring_out_*} $name] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        lappend ring_out_members $inst
-    }
-}
-dict for {key members} $stage_members {
-    lassign $key part stage
-    set depth [expr {$part / 2 + 1}]
-    set part_middle [lindex $part_middles $part]
-    set stage_x [expr {int($west_edge + ($part_middle - $west_edge) * ($stage + 1) / double($depth + 1))}]
-    set stage_y [expr {int($strip_bottom + (2.16 + $part * 3.24) * $micron)}]
-    set index 0
-    foreach inst $members {
-        $inst setLocation [expr {$stage_x + ($index % 16) * int(1.5 * $micron)}] [expr {$stage_y + ($index / 16) * int(0.27 * $micron)}]
-        incr index
-    }
-}
-set index 0
-foreach inst $ring_out_members {
-    set x [expr {[$core xMax] - int((30.0 - ($index % 8) * 3.0) * $micron)}]
-    set y [expr {[$core yMin] + int((10.0 + ($index / 8) * 2.0) * $micron)}]
-    $inst setLocation $x $y
-    incr index
-}
-step "moved [dict size $stage_members] pipeline stages along the strip and [llength $ring_out_members] ring output registers east"
-
 # Repair slew, capacitance and fanout
 # Long wires get a repeater every 100 um. Routed on the lower layers, the
 # 250 um segments that repair_design chose by itself took about 400 ps at
@@ -94,27 +36,25 @@ estimate_parasitics -placement
 repair_design -max_wire_length 100
 step "repair_design done, [llength [$block getInsts]] instances"
 
-# Adopt the cells left inside each fence
+# Adopt the cells left inside the west-zone fence
 # Port and repair buffers join no group, and the legalizer cannot place a
 # stranger inside an exclusive fence, so each one there joins the fence.
+set group [$block findGroup west_zone]
+set fence [lindex [[$block findRegion west_zone] getBoundaries] 0]
 set adopted 0
-foreach region [$block getRegions] {
-    set group [$block findGroup [$region getName]]
-    set fence [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
-            $group addInst $inst
-            incr adopted
-        }
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
+        $group addInst $inst
+        incr adopted
     }
 }
-step "$adopted cells inside the fences joined them"
+step "$adopted cells inside the fence joined it"
 
 # Legalize
 detailed_placement

@@ -1,0 +1,78 @@
+darwen_ecc placement on the partition of commit ea000cb
+=======================================================
+
+These runs placed the top with ``make darwen_ecc-place`` on a clean checkout,
+around the abstract of the partition's placement P5. The abstract still has
+ideal clocks, so every figure here is an estimate.
+
+Run T2, the flow of commit 931ed5e
+----------------------------------
+
+.. code-block:: text
+
+   [23:17:13] darwen_ecc place: SS estimate: WNS -344.4 ps, TNS -1662.5 ps, worst hold 43.5 ps
+
+Six endpoints failed, in three groups:
+
+=========  ===============================================================
+slack ps   path
+=========  ===============================================================
+-344.4     ``u_mbist_ctrl.g_fail_pipe[7]`` stage 2 to stage 1 of the same bit
+-294.2     ``core_rst_delay_n[3]`` to ``u_part7/rst_n``
+-254.5     ``core_rst_delay_n[3]`` to ``u_part6/rst_n``
+-174.1     ``u_mbist_ctrl.g_fail_pipe[7]`` stage 2 to stage 1
+-161.3     ``ring_out_data[38]`` register to its port
+-16.2      ``ring_out_data[12]`` register to its port
+=========  ===============================================================
+
+- The fail-map pipeline is a chain of flops with nothing between them, so
+  wirelength gives the placer no reason to spread its stages, and one stage
+  of partition 7's chain came out about 900 um long.
+- The abstract sets 749 ps of setup at each partition's ``rst_n`` pin. The
+  abstract is written without case analysis, so it keeps the test-mode path
+  in which ``test_mode`` bypasses the partition's reset register and the raw
+  pin reaches the synchronous clear of every flop. In the functional mode the
+  partition's own timing (P5) meets its 468 ps budget at that pin. A view
+  written with the functional case analysis, or a test-mode budget for
+  ``rst_n``, is needed before this pair can be judged.
+- The west-zone fence holds the ring output registers, 1,000 um from the
+  ring-out pins on the east edge, with half the 4 ns period outside.
+
+Runs T3 and T4, trying to move the registers
+--------------------------------------------
+
+T3 gave each pipeline stage a small exclusive fence along the north strip and
+put the ring output registers in an east-zone fence. Global placement stopped
+at both 12 and 24 um fence widths::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+T4 dropped the fences and moved the same registers after global placement,
+leaving the legalizer to settle them:
+
+.. code-block:: text
+
+   [23:51:56] darwen_ecc place: moved 12 pipeline stages along the strip and 65 ring output registers east
+   [23:54:44] darwen_ecc place: SS estimate: WNS -945.0 ps, TNS -55698.1 ps, worst hold 42.8 ps
+
+The buffers that timing-driven global placement had already put on these nets
+stayed where they were, so the moved flops now reached them by long detours
+(a fail-map stage of 15 repeaters and 1,565 ps). The flow was returned to the
+state of T2.
+
+=====================  =========  =========  ==========
+figure                 T2         T3         T4
+=====================  =========  =========  ==========
+WNS at SS (ps)         -344.4     stopped    -945.0
+TNS at SS (ps)         -1,662.5   stopped    -55,698.1
+worst hold (ps)        43.5                  42.8
+=====================  =========  =========  ==========
+
+Next fix
+--------
+
+Place the stage flops and the ring output registers before timing-driven
+global placement (fixed locations from the floorplan, with the chain's end
+registers left free), or strip the placement buffers on those nets before the
+move and let repair_design buffer them again. The reset pair needs the
+functional abstract. Neither has been run.

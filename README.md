@@ -1,0 +1,88 @@
+# Darwen-ECC
+
+Darwen-ECC is the ECC engine between a DDR5 memory scheduler and the DFI of
+four channels, in ASAP7 at 1.067 GHz. Eight copies of one hardened partition
+(`ecc_part`) each own a 40-bit sub-channel, and the top (`darwen_ecc`) holds
+the register ring node, an IEEE 1149.1 TAP, the memory BIST controller and a
+16-entry error log. Every 64-byte line is coded by the mode of its 2 MB
+region: full-line mode corrects one failed x4 device, and sector mode gives
+each 16-byte sector its own code so that a sector-aligned write needs no
+read. The specification is in doc/ (start with doc/plan.rst and
+doc/interface.rst).
+
+![Top level placed around the partition abstracts](runs/darwen_ecc_place.png)
+
+The design is not signed off. Both levels are placed, and nothing has been
+through scan stitching, the clock tree, routing or a whole sign-off run yet.
+The partition's placed timing is within 2% of the period, and the top's is
+not yet (see the table). At both levels the function checks (lock, design,
+bench and mutants) pass, and the early sign-off runs pass every item they
+judge.
+
+## Targets and measured results
+
+| target | limit | measured | commit and run | state |
+| --- | --- | --- | --- | --- |
+| pipeline throughput, alternating reads and full-line writes | at least 950 lines per 1,000 cycles | 973.8 | ea000cb, sign-off run of lock, design, bench and mutants on a clean checkout (ecc_part bench, run throughput) | met on RTL |
+| sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | ea000cb, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
+| corrected read, DFI to scheduler port | at most 7 cycles | 5 | ea000cb, same run, every read of every run | met on RTL |
+| memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 931ed5e, sign-off run of lock, design and bench on a clean checkout (darwen_ecc bench, run bist) | met on RTL |
+| core clock, partition, placed at SS | 0.937 ns, WNS about -47 ps or better at placement | WNS -12.5 ps, TNS -75 ps, no global route overflow | ea000cb, run P5 in runs/ | placement only; modes not closed |
+| core clock, top, placed at SS | 0.937 ns | WNS -344.4 ps, TNS -1,663 ps | 931ed5e, run T2 in runs/ | open: a fail-map pipeline stage 900 um long, the ring output registers far from their pins, and the partition's reset pin as its mode-merged abstract times it |
+| partition size | planned 26,000 cells (limit 52,000) | 44,108 cells, 9,475 flops after synthesis | ea000cb, run P5 | above the estimate (review finding R18) |
+| top's own logic | planned 12,000 cells (limit 24,000) | 10,374 cells, 3,329 flops after synthesis | 931ed5e, run T2 | met |
+| partition starting utilization | 54% | 54.00% (core 100.66 x 168.48 um) | ea000cb, run P5 | met |
+| SLVT share | at most 28% of cells | 0% | ea000cb, run P5 | met |
+| partition routing layers | M1 to M6 | M1 to M6 in the flow settings | floorplan check | met at placement |
+| scan chains, 16 per partition and 4 at the top, within 1% | | not stitched yet | | open |
+| all four modes closed at SS and FF | | not run | | open |
+| static IR drop | 0.4% partition, 2.0% top | not run | | open |
+| DRC and LVS | | not run | | open |
+
+Figures from the benches rest on the behavioural macro models, and every
+timing figure rests on the macros' typical-only views, estimated wires and
+ideal clocks, so both are estimates. Mutants: the partition bench caught 30 of
+30 and 20 of 20 in control logic, and the block bench 29 of 30 and 20 of 20
+(commit 26e7eb9). The block's survivor changes the write buffer's slot choice
+only when more than 47 of its 64 slots are in use, which the partition never
+reaches (about 24 at most), so slots 24 to 63 of the write buffer are unused.
+The function run of commit 790bb1a on a clean checkout passed both levels.
+The open items are listed in signoff/pending and in the run records.
+
+## Using the repository
+
+You need the installed tools of this machine: Yosys (with read_slang),
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform
+in `$FLOW_HOME`, rumur for `make model`, and `signoff`, the sign-off command,
+which judges every result. Only SIGNOFF PASS from `signoff` counts as signed
+off.
+
+Make `build/` a link to a scratch folder before you start (for example
+`ln -s /var/cache/darwen/build build`), since the flow writes large
+databases there.
+
+| command | what it does | time |
+| --- | --- | --- |
+| `make -j3 ci` | the test command: documents, model self-test, four-state run, lock, design, bench and mutants at both levels, the partition's flow through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist | about 45 minutes, over the 20 minutes aimed at (the partition's placement takes about 20 and the top's early run about 21 after it) |
+| `make model` | both Murphi ordering models (outside CI) | about 3 minutes |
+| `make -f mk/bench.mk depth-runs` | the partition bench at TRACKER_DEPTH 8 and 32 | about 5 minutes |
+| `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
+| `make darwen_ecc-place` | partition abstract, top synthesis, floorplan, grid and placement | about 30 minutes |
+
+`signoff run signoff/ecc_part.toml` and `signoff run signoff/darwen_ecc.toml`
+run the whole sign-off of each level. Give `--only` runs their own `--out`.
+
+## Layout of the repository
+
+| folder | content |
+| --- | --- |
+| rtl/ | SystemVerilog: common wrappers, the partition (`rtl/part`) and the top (`rtl/top`) |
+| sim/ | behavioural models of the two macros with the LEF's pins |
+| tb/ | the self-checking testbenches of both levels |
+| model/ | the Python reference model, its self-test, the vector generator and the Murphi ordering models |
+| tests/cases/ | generated vectors (from `model/gen_vectors.py`) |
+| constraints/ | SDC by level and mode |
+| flow/ | the Tcl flow library and the scripts of each level |
+| signoff/ | the specification's limits, each level's sign-off configuration and the open items (`signoff/pending`) |
+| runs/ | the run table and the records of runs that decided something |
+| doc/ | plan, interface, ordering model, design review and integration notes |
