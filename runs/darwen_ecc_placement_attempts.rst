@@ -57,22 +57,53 @@ leaving the legalizer to settle them:
 
 The buffers that timing-driven global placement had already put on these nets
 stayed where they were, so the moved flops now reached them by long detours
-(a fail-map stage of 15 repeaters and 1,565 ps). The flow was returned to the
-state of T2.
+(a fail-map stage of 15 repeaters and 1,565 ps).
 
-=====================  =========  =========  ==========
-figure                 T2         T3         T4
-=====================  =========  =========  ==========
-WNS at SS (ps)         -344.4     stopped    -945.0
-TNS at SS (ps)         -1,662.5   stopped    -55,698.1
-worst hold (ps)        43.5                  42.8
-=====================  =========  =========  ==========
+Run T5, holding the registers through global placement
+-------------------------------------------------------
+
+T5 puts the same registers at the same places before global placement, holds
+them there (FIRM) through placement and repair_design, and releases them to
+the legalizer. The ring output registers leave the west-zone fence.
+
+.. code-block:: text
+
+   [00:01:44] darwen_ecc place: holding 12 pipeline stages along the strip and 65 ring output registers east
+   [00:09:16] darwen_ecc place: SS estimate: WNS -291.2 ps, TNS -793.7 ps, worst hold 43.3 ps
+
+The fail-map and ring output paths are gone from the failing list. What is
+left:
+
+=========  ===============================================================
+slack ps   path
+=========  ===============================================================
+-291.2     ``core_rst_delay_n[3]`` to ``u_part6/rst_n``
+-209.9     ``core_rst_delay_n[1]`` to ``u_part3/rst_n``
+-82.8      ``core_rst_delay_n[2]`` to ``u_part5/rst_n``
+-49.2      ``core_rst_delay_n[0]`` to ``u_part1/rst_n``
+-38.3      port ``ring_in_data[57]`` to ``ring_out_data[50]``
+=========  ===============================================================
+
+Every reset path ends at a pin whose 749 ps setup comes from the test-mode
+path in the mode-merged abstract (see T2). Without them the worst slack is
+-38.3 ps, on a ring flit that passes through the block in one ring_clk cycle
+after 2 ns of input delay, which is within 5% of the core period.
+
+.. image:: darwen_ecc_place_t5.png
+   :width: 100%
+
+=====================  =========  =========  ==========  ==========
+figure                 T2         T3         T4          T5
+=====================  =========  =========  ==========  ==========
+WNS at SS (ps)         -344.4     stopped    -945.0      -291.2
+TNS at SS (ps)         -1,662.5   stopped    -55,698.1   -793.7
+worst hold (ps)        43.5                  42.8        43.3
+=====================  =========  =========  ==========  ==========
 
 Next fix
 --------
 
-Place the stage flops and the ring output registers before timing-driven
-global placement (fixed locations from the floorplan, with the chain's end
-registers left free), or strip the placement buffers on those nets before the
-move and let repair_design buffer them again. The reset pair needs the
-functional abstract. Neither has been run.
+The reset paths need a partition view written with the functional case
+analysis (or a test-mode budget for ``rst_n`` agreed between the levels), and
+the top's per-pair reset stage registers, which synthesis merged into one
+chain, kept apart so that each pair gets its own. Neither has been run.

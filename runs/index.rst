@@ -111,3 +111,13 @@ there is no DRC count yet.
      - not run
      - not recorded
      - same record
+   * - T5
+     - as T2, stages and ring outputs held through global placement
+     - placement
+     - -291.2 (-38.3 without the rst_n pins)
+     - -794
+     - 43.3
+     - not run
+     - not run
+     - not recorded
+     - same record

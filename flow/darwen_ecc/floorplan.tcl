@@ -93,7 +93,7 @@ step [format "fuse keep-out from %.3f %.3f to %.3f %.3f" {*}$keepout]
 # all stay inside the fence. The bus stage registers stay free,
 # so that they spread along the strip.
 set west_units {u_ring_node.* u_jtag_tap.* u_reg_bus.* u_error_log.* u_mbist_ctrl.* u_core_reset_sync.* u_ring_reset_sync.*
-    access_* log_* ring_out_* bist_start_request* bist_fail_map* tdo*}
+    access_* log_* bist_start_request* bist_fail_map* tdo*}
 set west_free {*stage_* *pipe*}
 set west_members {}
 foreach inst [$block getInsts] {

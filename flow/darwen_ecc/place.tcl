@@ -24,6 +24,77 @@ file mkdir $report_dir
 buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2]
 step "ports buffered, [llength [$block getInsts]] instances"
 
+# Hold the west-bound pipelines and the ring output registers in place
+# A chain of flops with nothing between them gives the placer no reason to
+# spread them, and it left one fail-map stage 900 um long. Stage s of
+# partition p's report and fail pipelines (stage 0 arrives in the west zone)
+# is held at (s + 1) / (depth + 1) of the way from the west zone to the
+# partition's middle, in a band of the north strip of its own, while the
+# placer and the timing repair run. The ring output registers are held in the
+# east zone, because half of the 4 ns ring period lies outside the block.
+# The legalizer settles them all at the end.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions [list [$inst getName] $inst]
+    }
+}
+set part_middles {}
+foreach entry [lsort -dictionary -index 0 $partitions] {
+    set box [[lindex $entry 1] getBBox]
+    lappend part_middles [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strip_bottom [$box yMax]
+}
+set west_edge [[lindex [[$block findRegion west_zone] getBoundaries] 0] xMax]
+set core [$block getCoreArea]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc on_grid {value origin pitch} {
+    return [expr {$origin + (($value - $origin) / $pitch) * $pitch}]
+}
+set held {}
+set stage_members {}
+set ring_out_members {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_mbist_ctrl\.g_fail_pipe\\?\[(\d)\\?\]\.pipe_fail\\?\[(\d+)\\?\]} $name -> part bit]} {
+        dict lappend stage_members "$part [expr {$bit / 10}]" $inst
+    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_report\\?\[(\d+)\\?\]} $name -> part bit]} {
+        dict lappend stage_members "$part [expr {$bit / 43}]" $inst
+    } elseif {[regexp {^u_error_log\.g_report_pipe\\?\[(\d)\\?\]\.pipe_valid\\?\[(\d+)\\?\]} $name -> part bit]} {
+        dict lappend stage_members "$part $bit" $inst
+    } elseif {[string match {ring_out_*} $name] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend ring_out_members $inst
+    }
+}
+dict for {key members} $stage_members {
+    lassign $key part stage
+    set depth [expr {$part / 2 + 1}]
+    set part_middle [lindex $part_middles $part]
+    set stage_x [expr {int($west_edge + ($part_middle - $west_edge) * ($stage + 1) / double($depth + 1))}]
+    set stage_y [expr {int($strip_bottom + (2.16 + $part * 3.24) * $micron)}]
+    set index 0
+    foreach inst $members {
+        set x [on_grid [expr {$stage_x + ($index % 12) * int(2.16 * $micron)}] [$core xMin] $site_width]
+        set y [on_grid [expr {$stage_y + ($index / 12) * $row_height}] [$core yMin] $row_height]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+    }
+}
+set index 0
+foreach inst $ring_out_members {
+    set x [on_grid [expr {[$core xMax] - int((30.0 - ($index % 8) * 3.24) * $micron)}] [$core xMin] $site_width]
+    set y [on_grid [expr {[$core yMin] + int(10.0 * $micron) + ($index / 8) * 4 * $row_height}] [$core yMin] $row_height]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+}
+step "holding [dict size $stage_members] pipeline stages along the strip and [llength $ring_out_members] ring output registers east"
+
 # Place globally
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 step "global placement done"
@@ -55,6 +126,11 @@ foreach inst [$block getInsts] {
     }
 }
 step "$adopted cells inside the fence joined it"
+
+# Release the held registers to the legalizer
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Legalize
 detailed_placement
