@@ -10,7 +10,7 @@ each 16-byte sector its own code so that a sector-aligned write needs no
 read. The specification is in doc/ (start with doc/plan.rst and
 doc/interface.rst).
 
-![Top level placed around the partition abstracts](runs/darwen_ecc_place.png)
+![Top level placed around the partition abstracts (run T5)](runs/darwen_ecc_place_t5.png)
 
 The design is not signed off. Both levels are placed, and nothing has been
 through scan stitching, the clock tree, routing or a whole sign-off run yet.
@@ -28,9 +28,9 @@ judge.
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | ea000cb, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 931ed5e, sign-off run of lock, design and bench on a clean checkout (darwen_ecc bench, run bist) | met on RTL |
 | core clock, partition, placed at SS | 0.937 ns, WNS about -47 ps or better at placement | WNS -12.5 ps, TNS -75 ps, no global route overflow | ea000cb, run P5 in runs/ | placement only; modes not closed |
-| core clock, top, placed at SS | 0.937 ns | WNS -344.4 ps, TNS -1,663 ps | 931ed5e, run T2 in runs/ | open: a fail-map pipeline stage 900 um long, the ring output registers far from their pins, and the partition's reset pin as its mode-merged abstract times it |
+| core clock, top, placed at SS | 0.937 ns | WNS -291.2 ps, TNS -794 ps; -38.3 ps without the partitions' rst_n pins | flow of 6b87436 on the partition of ea000cb, run T5 in runs/ | open: each partition's rst_n pin is timed through its test-mode bypass by the mode-merged abstract |
 | partition size | planned 26,000 cells (limit 52,000) | 44,108 cells, 9,475 flops after synthesis | ea000cb, run P5 | above the estimate (review finding R18) |
-| top's own logic | planned 12,000 cells (limit 24,000) | 10,374 cells, 3,329 flops after synthesis | 931ed5e, run T2 | met |
+| top's own logic | planned 12,000 cells (limit 24,000) | 10,374 cells, 3,329 flops after synthesis | 931ed5e, runs T2 and T5 | met |
 | partition starting utilization | 54% | 54.00% (core 100.66 x 168.48 um) | ea000cb, run P5 | met |
 | SLVT share | at most 28% of cells | 0% | ea000cb, run P5 | met |
 | partition routing layers | M1 to M6 | M1 to M6 in the flow settings | floorplan check | met at placement |
