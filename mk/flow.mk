@@ -8,9 +8,11 @@ SIGNOFF ?= signoff
 ECC_PART_BUILD := $(FLOW_ROOT)/build/ecc_part
 ECC_PART_LOGS := $(ECC_PART_BUILD)/logs
 ECC_PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/designs/ecc_part.json"))["files"]))')
-FLOW_LIB := $(wildcard $(FLOW_ROOT)/flow/lib/*)
-ECC_PART_SETUP := $(FLOW_ROOT)/flow/ecc_part/setup.tcl $(FLOW_LIB)
-ECC_PART_SDC := $(wildcard $(FLOW_ROOT)/constraints/ecc_part/*.sdc)
+# Stamps list inputs relative to the checkout, so that a clone elsewhere
+# reuses the stages that a build folder already holds.
+FLOW_LIB := $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/lib/*))
+ECC_PART_SETUP := flow/ecc_part/setup.tcl $(FLOW_LIB)
+ECC_PART_SDC := $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/constraints/ecc_part/*.sdc))
 
 # Stop a piped recipe when the tool fails
 ecc_part-% $(ECC_PART_BUILD)/%: SHELL := /bin/bash
@@ -77,7 +79,7 @@ ecc_part-final: $(ECC_PART_BUILD)/final.odb $(ECC_PART_TIMING)
 
 # Clock tree
 $(ECC_PART_BUILD)/clock.inputs.sha256: FORCE
-	$(call content_stamp,the clock tree,flow/ecc_part/clock.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,the clock tree,flow/ecc_part/clock.tcl flow/scan_reorder.tcl scripts/scan_trace.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
 
 $(ECC_PART_BUILD)/clock.odb: $(ECC_PART_BUILD)/place.odb $(ECC_PART_BUILD)/clock.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/clock.tcl 2>&1 | tee $(ECC_PART_LOGS)/clock.log

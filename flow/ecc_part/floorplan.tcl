@@ -46,8 +46,9 @@ if {$macro_arrangement eq "band"} {
     # needs about as much again, which gives a core 1.38 times as tall as wide.
     set core_height [expr {sqrt($core_area * 1.38)}]
 } else {
-    # Each side column stacks five macros with spacing between them.
-    set core_height [expr {$ram_height + 4 * $rf_height + 6 * $macro_spacing}]
+    # Each side column stacks five macros with spacing between them, under
+    # the north channel.
+    set core_height [expr {$ram_height + 4 * $rf_height + 5 * $macro_spacing + $macro_north_channel}]
 }
 set core_height [expr {ceil($core_height / $placement_grid_y) * $placement_grid_y}]
 set core_width [expr {ceil($core_area / $core_height / $placement_grid_x) * $placement_grid_x}]
@@ -100,7 +101,8 @@ if {$macro_arrangement eq "band"} {
     set east_height [expr {5 * $rf_height + 4 * $macro_spacing}]
 
     # West column faces east: the RAM on top, then data regfiles 1 to 4
-    set y [expr {$center_y + $west_height / 2 - $ram_height}]
+    set column_top [expr {$core_top - $macro_north_channel}]
+    set y [expr {$column_top - $ram_height}]
     put_macro $ram $core_left $y MY
     foreach inst [lrange $regfiles 0 3] {
         set y [expr {$y - $macro_spacing - $rf_height}]
@@ -108,7 +110,7 @@ if {$macro_arrangement eq "band"} {
     }
 
     # East column faces west: data regfiles 5 to 8, then the mask regfile
-    set y [expr {$center_y + $east_height / 2}]
+    set y [expr {$column_top - ($west_height - $east_height) / 2}]
     foreach inst [lrange $regfiles 4 8] {
         set y [expr {$y - $rf_height}]
         put_macro $inst [expr {$core_right - $rf_width}] $y R0

@@ -22,6 +22,10 @@ if {[info exists ::env(MACRO_ARRANGEMENT)]} {
 set macro_halo 1.08
 set macro_channel 6.48
 set macro_spacing 2.16
+# The north bus pins and their port and hold buffers need a placement strip
+# above the columns: with 2.16 um there, global route overflowed in the
+# corner above the mode table RAM (runs/ecc_part_global_route.rst).
+set macro_north_channel 8.64
 set pin_layers_vertical {M5 M3}
 set pin_layers_horizontal {M4}
 
