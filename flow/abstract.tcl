@@ -56,14 +56,19 @@ if {$dropped == 0} {
 # arcs carry the insertion delay that the top balances against. The
 # budgets measure the tree from the first read, and the second read times
 # the loads that the constraints set.
-set routed [expr {[file tail $source_db] eq "final.odb"}]
+# A database from the clock stage on has its tree, so its clock is
+# propagated as well, with estimated wires.
+set stage [file rootname [file tail $source_db]]
+set routed [expr {$stage eq "final"}]
+if {$stage in {clock groute route eco final}} {
+    set ::clock_tree_built 1
+}
 if {$routed} {
     set spef_file [file dirname $source_db]/${design}_$tag.spef
     if {![file exists $spef_file]} {
         fail "no $spef_file for the routed $source_db"
     }
     read_spef $spef_file
-    set ::clock_tree_built 1
 }
 read_sdc $model_sdc
 step "read $sdc_file without $dropped lines"

@@ -149,6 +149,9 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Put the scan chains in order by clock leaf
+source $flow_root/flow/scan_reorder.tcl
+
 # Measure port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints func
@@ -169,8 +172,12 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 # the shift paths from hold repair. They are freed for the hold pass and held
 # again after it.
 step "repairing hold"
+# The margin over the 8 ps of uncertainty covers the 4 to 6 ps that flat
+# timing reads worse inside a block. With 10 ps, four of five scan hops
+# needed a buffer and repair stopped at its buffer cap (RSZ-0060).
+set hold_margin 5
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set shift_hold [format %.1f [sta::worst_slack -min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

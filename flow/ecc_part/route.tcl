@@ -68,7 +68,8 @@ if {$route_part eq "global"} {
     step "repairing on the global route"
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 10
+    set hold_margin 5
+    repair_timing -hold -hold_margin $hold_margin
     set shift_hold [format %.1f [sta::worst_slack -min]]
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -110,10 +111,11 @@ if {$route_part eq "global"} {
 
     # Stop short of detailed routing when setup is far off
     # Detailed routing takes most of an hour here, and sign-off has read
-    # setup 20 to 45 ps better than global route on this kit, so a
-    # database more than 40 ps short is not worth routing. A trial of the
-    # scripts can lower the floor with DETAIL_WNS_FLOOR_PS.
-    set wns_floor -40
+    # setup 20 to 45 ps better than global route on this kit. The floor
+    # lets the first full pass reach GDS with the clock gate enables still
+    # short (about 110 ps after the tree), and is raised as those close.
+    # A trial of the scripts can move it with DETAIL_WNS_FLOOR_PS.
+    set wns_floor -150
     if {[info exists ::env(DETAIL_WNS_FLOOR_PS)]} {
         set wns_floor $::env(DETAIL_WNS_FLOOR_PS)
     }
