@@ -80,12 +80,14 @@ module dfi_gearbox (
   logic [7:0]   take_second_mask;
   logic         command_clk;
   logic         presenting_write;
+  logic         wrdata_clk;
   logic         first_clk;
   logic         line_clk;
   logic         command_rmw_q;
   logic [4:0]   command_entry_q;
   logic [319:0] second_half_q;
   logic [7:0]   second_mask_q;
+  logic         second_clk;
 
   // Read return queue
   logic [43:0]  return_entry [ReturnDepth];
@@ -165,29 +167,35 @@ module dfi_gearbox (
     dfi_wrdata_en <= block_write || (!halt && (take_write || (dfi_cmd_valid && dfi_cmd_write && !accepted)));
   end
 
+  clock_gate u_wrdata_gate (
+    .clk         (clk),
+    .enable      (block_write || take_write),
+    .test_enable (test_enable),
+    .gated_clk   (wrdata_clk)
+  );
+
   // Select the data from registered state, since only an accepted write can move a presented one
   assign presenting_write = dfi_cmd_valid && dfi_cmd_write;
 
-  // Load the data halves by enable, not through a clock gate
-  // Both enables follow dfi_cmd_ready in the same cycle, and a gate's
-  // enable check failed after the clock tree, because a gate is clocked
-  // ahead of its registers and needs about 90 ps of setup.
-  always_ff @(posedge clk) begin
-    if (block_write || take_write) begin
-      dfi_wrdata <= ({320{presenting_write}} & second_half_q)
-                    | ({320{!presenting_write && direct_valid}} & direct_line[319:0])
-                    | ({320{!presenting_write && !direct_valid}} & encoded_line[319:0]);
-      dfi_wrdata_mask <= ({8{presenting_write}} & second_mask_q)
-                         | ({8{!presenting_write && direct_valid}} & direct_beat_mask[7:0])
-                         | ({8{!presenting_write && !direct_valid}} & encoded_beat_mask[7:0]);
-    end
+  always_ff @(posedge wrdata_clk) begin
+    dfi_wrdata <= ({320{presenting_write}} & second_half_q)
+                  | ({320{!presenting_write && direct_valid}} & direct_line[319:0])
+                  | ({320{!presenting_write && !direct_valid}} & encoded_line[319:0]);
+    dfi_wrdata_mask <= ({8{presenting_write}} & second_mask_q)
+                       | ({8{!presenting_write && direct_valid}} & direct_beat_mask[7:0])
+                       | ({8{!presenting_write && !direct_valid}} & encoded_beat_mask[7:0]);
   end
 
-  always_ff @(posedge clk) begin
-    if (take_write) begin
-      second_half_q <= take_second_half;
-      second_mask_q <= take_second_mask;
-    end
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (take_write),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_half_q <= take_second_half;
+    second_mask_q <= take_second_mask;
   end
 
   // Read return queue
