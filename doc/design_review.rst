@@ -7,7 +7,10 @@ and the plan was fixed before work began. No requirement was relaxed. R16 was
 added after that round and was handled the same way. R17 and R18 came from the
 first synthesis and placement of the partition, and they change the sizes of
 the plan. R19 to R22 came from a second review, which read the plan against the
-requirements, and R23 from the placed timing of the top.
+requirements, and R23 from the placed timing of the top. R24 to R29 came from
+a third review of the plan's later changes, which modelled both codes as the
+plan defines them and searched sparse lines for cases that the plan's bounds
+had missed.
 
 A testbench run is named by its bench and its ``+test`` argument, so
 "partition bench, run mode" is ``ecc_part_tb +test=mode`` and "block bench,
@@ -291,8 +294,9 @@ column says what is missing.
      - serious
      - When the region's mode finds a line uncorrectable and the other code
        can correct it, the line is corrected in the other code and reported
-       with that code's mode. The plan's decode order gives the steps and the
-       chance of a miscorrection (about 2^-60).
+       with that code's mode. The plan's decode order gives the steps. The
+       chance of a miscorrection stated here first (about 2^-60) did not hold
+       for sparse data, see R24 to R26.
      - Partition bench, run mode. A sector-code line with one flipped bit is
        read and merged after a core reset, and a full-line line with one
        bad device after a change to sector mode. Block bench, run errlog,
@@ -323,3 +327,87 @@ column says what is missing.
      - Run record "Placement after the reset and ring changes" (runs P6 and
        T7): no reset path is left in the top's failing list. Not covered
        yet: capture-mode sign-off timing of either level.
+   * - R24
+     - A line whose data is mostly zero lies one bit away from a codeword of
+       the other code, because byte 0 of a sector has the column (1, 1, 1, 1)
+       and device 0 the column (1, 1). In a full-line region that never
+       changed mode, a line with bytes 0 and 1 both 01h loses bit 0 of
+       byte 1. Its sector syndrome is zero, so step 2 of the decode order
+       returns byte 1 as 00h, clean and unreported, and a later RMW makes the
+       error permanent. The plan's 2^-100 bound held only for random lines.
+     - serious
+     - The sector code's check bytes carry a fixed dense constant K (the first
+       128 bits of the fraction of pi), so each code's codewords are far from
+       the other's for sparse data too. The reference model's search over
+       every line with at most two non-zero bytes and every single-bit and
+       single-byte error finds no line that reads clean or correctable in the
+       other code (plan: Distance between the codes).
+     - Reference model self-test (cases A to G of the review) and
+       ``model/cross_code_search.py``, which finds 3,902 failing lines with
+       the constant set to zero. Partition bench, run mode, steps for
+       cases F and G (one-bit errors on sparse lines corrected in step
+       3).
+   * - R25
+     - A line still in sector code after a core reset, with a single-bit
+       error in device 0, is correctable in full-line code (step 3). The
+       full-line correction flips byte 1 as well, and the read reports
+       corrected with the wrong data. In a converting region the same step
+       miscorrects a full-line line and an RMW that touches one sector leaves
+       the others in full-line code.
+     - serious
+     - The constant of R24, and in a region that matches PART_CONVERT every
+       RMW writes the whole line in the region's code, whatever step decoded
+       it.
+     - Reference model self-test, cases A and B. Partition bench, run
+       mode, case A (after a core reset) and case B (during a
+       conversion).
+   * - R26
+     - Poison is not uncorrectable in the other code. A full-line poisoned
+       line with two non-zero bytes decodes as four correctable sectors
+       (step 4), and a sector-poisoned line with data in one sector was
+       correctable in full-line code for 31 of 2,000,000 sampled contents
+       (about 2^-16, against the 2^-60 that the plan stated).
+     - serious
+     - Poison is recognised exactly before any fall-back: a region syndrome
+       equal to the full-line poison pattern, or a sector syndrome equal to
+       the sector pattern, is uncorrectable and skips steps 2 and 4.
+     - Reference model self-test, cases C, D and E, and the search over
+       poisoned sparse lines. Partition bench, run mode, cases C and E,
+       and run errors, which checks the bench's poison values.
+   * - R27
+     - In a converting sector region an RMW of a full-line poisoned line ends
+       in step 5, takes the sector code's per-sector status, writes only the
+       touched sector without poison and leaves the line in two codes.
+     - serious
+     - In a converting region every RMW writes the whole line, and one
+       that ends in step 5 puts poison on every sector whose mask is not all
+       ones. Note that a good sector that the write only partly covers is
+       then poisoned too.
+     - Reference model self-test, R4 flow. Partition bench, run mode,
+       cases D and R4, converting against not converting.
+   * - R28
+     - The conversion procedure read each line and wrote it back with a full
+       mask, which encodes a poisoned line afresh and clears its poison. A
+       scheduler write between the read and the write-back is lost.
+     - minor
+     - A write with an all-zero mask to a region that matches PART_CONVERT is
+       an RMW that rewrites the whole line in the region's code, keeping its
+       data and its poison. The conversion procedure sends one per line, and
+       software reads nothing.
+     - Reference model self-test, zero-mask sweep. Partition bench, run
+       mode, zero-mask sweeps in both directions with traffic to the
+       same lines. Block bench, run errors, sweeps all eight partitions
+       over the ring.
+   * - R29
+     - After a core reset the scheduler can RMW a line of a sector region into
+       full-line code before software has restored the table, and software
+       cannot tell which lines that happened to, so there is no safe point to
+       clear PART_CONVERT.
+     - minor
+     - No hardware change. After a core reset PART_CONVERT must stay at all
+       regions until every restored sector region has had its zero-mask
+       sweep, and until then every sector-aligned write is an RMW (at most
+       200 per 1,000 cycles at depth 16). The plan's conversion procedure
+       states this.
+     - Not testable at the ports beyond the R28 sweep,
+       which the bench covers.

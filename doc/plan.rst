@@ -117,11 +117,23 @@ of these 20 columns are independent, so one byte error is corrected and any
 two are detected. A failed device hits two bytes of every sector and is
 detected.
 
-Check byte *c* (0 to 3) of sector *s* is check_c = XOR over *j* of
-b^(c·j)·byte_j. It is carried by device 8 + *c*/2 under the same byte-to-beat
-rule as data, with *h* = *c* mod 2, so its low nibble is in beat
-4\ *s*\ +2(*c* mod 2) and its high nibble in the beat after. The syndrome S_c
-is the received check_c XOR the check_c computed from the received data.
+Check byte *c* (0 to 3) of sector *s* is check_c = K\ :sub:`4s+c` XOR the
+XOR over *j* of b^(c·j)·byte_j. It is carried by device 8 + *c*/2 under the
+same byte-to-beat rule as data, with *h* = *c* mod 2, so its low nibble is in
+beat 4\ *s*\ +2(*c* mod 2) and its high nibble in the beat after. The syndrome
+S_c is the received check_c XOR the check_c computed from the received data,
+so the constant cancels and the decode below is that of the linear code.
+
+K\ :sub:`n` is byte *n* (byte 0 least significant) of the coset constant
+K = 128'h243F_6A88_85A3_08D3_1319_8A2E_0370_7344, the first 128 bits of the
+fraction of pi. It turns the sector code into a coset of its linear code, so
+that lines with few non-zero bytes are far from the codewords of the
+full-line code (see `Distance between the codes`_). The constant sits on the
+sector code because every region is in full-line mode after a core reset, so
+the all-zero line stays a codeword of the code in which it is read first.
+Note that the all-zero line is therefore not a sector codeword. In a sector
+region it reads clean through the mode-mismatch rule, and the sector codeword
+of zero data carries K in its check bytes.
 
 .. list-table:: Sector decode, for each sector
    :header-rows: 1
@@ -184,6 +196,15 @@ S_Q = a^8·S_P, and a^8 differs from a^0 to a^7. Sector poison gives the column
 (1, b^16, b^32, b^48), and since b has order 255, b^16 is none of b^0 to b^15,
 so the column is a multiple of no data column and of no unit column.
 
+The decoder also compares the syndrome of the region's code with its poison
+pattern exactly. A full-line syndrome equal to (E64, a^8·E64), or a sector
+syndrome equal to (A5, DD, AC, CB), marks the line (or that sector) as
+poisoned. A poisoned line is uncorrectable in the region's mode, and the
+decode order below skips its steps 2 and 4, so poison can never be cleaned or
+corrected through the other code. In the other code the syndrome of a
+poisoned line depends on its data, and the searches below include poisoned
+lines.
+
 Decoding in the other code
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -204,41 +225,102 @@ first rule that applies:
      - *M* zero
      - Clean
    * - 2
-     - *M* non-zero, *O* zero
+     - *M* non-zero and not poisoned, *O* zero
      - Clean, not reported (the mode-mismatch rule)
    * - 3
      - *M* correctable
      - Corrected in *M*
    * - 4
-     - *M* uncorrectable, *O* correctable
+     - *M* uncorrectable and not poisoned, *O* correctable
      - Corrected in *O*, reported with the mode of *O*
    * - 5
-     - Both uncorrectable
-     - Uncorrectable in *M*. Sector mode still corrects the correctable
-       sectors.
+     - Any other
+     - Uncorrectable in *M*
 
-Full-line correctable means a zero syndrome or a single device error. In sector
-mode the line is correctable when every sector is zero or has a single byte
-error, and uncorrectable when any sector is uncorrectable. Steps 2 and 4 are
-"decoded in the other code". For sector mode a zero syndrome means all four
-sectors are zero. An RMW whose old line was decoded in the other code writes
-the whole line in *M*, all four sectors in sector mode and without poison, so
-no line is ever left with sectors in two codes.
+Full-line correctable means a zero syndrome or a single device error,
+including a P or Q error. In sector mode the line is correctable when every
+sector is zero or correctable by the sector decode table, which includes a
+single check-byte error, and uncorrectable when any sector is uncorrectable.
+For sector mode a zero syndrome means all four sectors are zero. Poisoned
+means that the syndrome of *M* matches *M*'s poison pattern (section Poison).
 
-Step 2 is safe because a line in the right code that has an error shows a zero
-syndrome in the other code only if the received 640 bits are also a codeword
-of the other code, which needs all 128 check bits to agree. The chance is below
-2^-100. Step 4 is reached only for a line that *M* finds uncorrectable. A
-random full-line syndrome looks like a single device error with a chance of
-about 10·2^64/2^128, or 2^-60.7, and a random sector-mode syndrome passes all
-four sectors with a chance of about (20·255/2^32)^4, or 2^-79. An uncorrectable
-line in the right code is therefore miscorrected through the other code with a
-chance of about 2^-60 at most.
+In step 5 the data follows *M* alone. With *M* full-line the data is
+returned as received. With *M* sector mode every correctable sector is
+corrected and the uncorrectable ones are returned as received, but sector
+corrections are never applied when *M* is full-line. Steps 2 and 4 are
+"decoded in the other code". An RMW whose old line was decoded in the other
+code writes the whole line in *M*, all four sectors in sector mode and without
+poison, so the line leaves the other code whole.
 
-Poison is not uncorrectable in the other code by construction, because the
-other code's syndrome of a poisoned line depends on its data. It falls under
-the same bound. The reference model's self-test decodes poisoned lines of zero,
-all-ones and random data in both codes and finds every one uncorrectable.
+Distance between the codes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fall-back is safe only if a line of one code, with an ordinary error,
+never looks clean or correctable in the other code. For random data this
+holds with the chances of a random syndrome, but stored lines are mostly
+zero. Without the coset constant, byte 0 of a sector has the sector column
+(1, 1, 1, 1) and device 0 the full-line column (1, 1), so a line holding one
+byte was one bit away from a codeword of the other code. A single-bit error
+on such a line came back clean with wrong data in step 2, and full-line poison
+over sparse data came back corrected in step 4.
+
+With the constant, the reference model's search (``model/cross_code_search.py``,
+about six minutes) covers every line with at most two non-zero bytes, which
+is 131,106,721 lines, in both codes. For each line it takes no error and every
+single-bit and single-byte error (the 80 bytes of data and checks, 255 values
+each), and it counts the lines whose syndrome in the other code is zero or
+correctable. Sparse lines cancel most of a syndrome, so these are the lines
+most at risk. The self-test runs the one-byte lines of the same search.
+
+.. list-table:: Sparse lines that the other code finds zero or correctable
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Lines (at most two non-zero bytes)
+     - Decoded in
+     - Found
+   * - Sector code
+     - full-line code
+     - 0
+   * - Sector code, sector poison on each of the 15 sets of sectors
+     - full-line code
+     - 0
+   * - Full-line code
+     - sector code
+     - 0
+   * - Full-line code with full-line poison
+     - sector code
+     - 0
+   * - Random data, both codes, clean and poisoned, no error or one random
+       bit, byte or device error (320,000 lines)
+     - the other code
+     - 0
+
+A failed device can take any of 2^64 - 1 error values, so it is counted
+rather than enumerated. For a sector-code line read by the full-line decoder,
+at most 9 values per device make the line correctable, whatever the data,
+because two check symbols leave one value for each other device. For a
+full-line line of at most two bytes read by the sector decoder, the search
+counts the values exactly as the product over the sectors. The worst line
+(bytes 9 and 57, device 0) has 511 such values, and most lines have none.
+
+An error therefore leads the decode order astray with these chances:
+
+- Step 2 needs the other code's syndrome to be zero. That never happens for
+  a sparse line with at most one byte error, and for other lines it needs all
+  128 check bits to agree, about 2^-128.
+- Steps 3 and 4 miscorrect a line through the wrong code only if that code
+  finds it correctable. That never happens for a sparse line with at most one
+  byte error. A failed device gives at most 511 · 2^-64 = 2^-55.0 for a
+  sparse line and 9 · 2^-64 = 2^-60.8 for a sector line. A random syndrome is
+  full-line correctable with a chance of about 10·2^64/2^128 = 2^-60.7 and
+  sector correctable in all four sectors with about (20·255/2^32)^4 = 2^-78.7.
+- Poison is uncorrectable in the region's code by construction. Read in the
+  other code it follows the figures above.
+
+Because the fall-back now fails only with these random-level chances, steps 2
+and 4 stay enabled in every region, converting or not. They keep lines that
+were written before a mode change or a core reset readable without a sweep.
 
 Request handling
 ----------------
@@ -262,8 +344,8 @@ of a request follows from the lookup and the byte mask.
      - Encoded, all 16 beats written
      - Encoded, all 16 beats written
    * - Write, mask all zeros
-     - Accepted and discarded
-     - Accepted and discarded
+     - Accepted and discarded. RMW while the region is converting.
+     - Accepted and discarded. RMW while the region is converting.
    * - Write, each sector's mask all ones or all zeros
      - RMW
      - Sector write. No read. Encoded, and the beats of the other sectors
@@ -271,7 +353,7 @@ of a request follows from the lookup and the byte mask.
    * - Any other write
      - RMW. All 16 beats written.
      - RMW. Only the touched sectors written, or all four when the old line
-       was decoded in the other code.
+       was decoded in the other code or the region is converting.
 
 An RMW takes a tracker entry and a write buffer slot, and sends a DFI read of
 the line. The old line is decoded in the region's mode, the new bytes are
@@ -283,13 +365,24 @@ RMW does not touch keeps its beats masked, so a bad sector elsewhere in the
 line is left for a later repair. In full-line mode an RMW whose old line was
 uncorrectable writes full-line poison.
 
+An RMW in a converting region (section Mode changes) always writes the whole
+line in the region's code. If its old line ends in step 5 of the decode order,
+nothing tells which code that line was in, so in sector mode every sector
+whose mask is not all ones gets sector poison, including sectors that the
+sector code found correctable. No line is then left with sectors in two
+codes, and poison never turns into data that reads clean. A write with an
+all-zero mask to a converting region is such an RMW with no new bytes. It
+rewrites the line in place, with its data, and with poison if the old line
+was uncorrectable.
+
 Full writes, sector writes and RMWs each take a write buffer slot, and reads
 take none. A request that needs a slot, a tracker entry or room in the
 read-return queue waits at the head of the intake until one is free. Writes
 are posted, and only reads get a response.
 
-DFI commands go out in request order, except that an RMW's write goes out
-when its merged line is ready. A request whose line matches a live tracker
+DFI commands go out in request order, except that an RMW's write, which
+always follows its own read, can pass commands of later requests to other
+lines (see RMW flow). A request whose line matches a live tracker
 entry, or the entry allocated in the cycle before, waits at the head of the
 intake until that entry retires, so the later request always sees the merged
 line. The entry retires when the RMW's write command is accepted. The hazard
@@ -308,25 +401,53 @@ A sector write sends no read, so it cannot tell whether the rest of its line
 is still in full-line code. Written into such a line, it would leave the other
 sectors with full-line checks, neither syndrome would be zero, and the line
 would read as uncorrectable. Each partition therefore has a converting-region
-register, PART_CONVERT, which names one region or all of them. While a sector
-region matches it, every write whose mask is neither all ones nor all zeros is
-an RMW, sector-aligned or not. The RMW reads the old line, and if that was
-decoded in the other code, it writes all four sectors in sector code.
+register, PART_CONVERT, which names one region or all of them. While a region
+matches it, every write whose mask is not all ones is an RMW, sector-aligned
+or not and including an all-zero mask, and the RMW writes the whole line in
+the region's code (section Request handling).
 
-To switch a region to sector mode, you follow these steps:
+PART_CONVERT is sampled when a request is accepted on the scheduler port. A
+request accepted after the ring response of a PART_CONVERT write has left the
+block uses the new value, and one accepted before the write was sent uses the
+old value. A request accepted in between may use either, and which one is
+free, as for MODE_TABLE.
+
+To switch a region to sector mode, you follow these steps, and you wait for
+the ok response of each register write (resending it after a retry) before
+you start the next step:
 
 1. Write PART_CONVERT with the region (or with all regions, when you restore
    sector mode for many regions after a core reset).
 2. Write the region's MODE_TABLE bit.
-3. Read and write back each line of the region with a full mask, or let the
-   traffic's own writes convert the lines that it touches.
-4. Clear PART_CONVERT once every line that matters has been rewritten.
+3. Send a write with an all-zero mask to each line of the region. Each one
+   rewrites its line in sector code, keeps its data and keeps its poison, and
+   software reads nothing. Other traffic to the region can go on meanwhile,
+   because the tracker orders requests to one line.
+4. Once the scheduler port has accepted the last of these writes, clear
+   PART_CONVERT.
 
-The register takes effect for every request classified after its write, and
-its ring response leaves only after that. Lines that are never rewritten stay
-readable through the decode order above. A switch to full-line mode needs no
-register, because a full-line write either has a full mask or is an RMW that
-writes all 16 beats.
+The zero-mask sweep of one region is 32,768 RMWs. At the 200 RMWs per 1,000
+cycles of a tracker depth of 16 it takes about 164,000 cycles (154 us) per
+partition, and it shares the tracker with the traffic's own RMWs. Lines that
+are not swept stay readable through the decode order. A switch to full-line
+mode needs no register, because a full-line write either has a full mask or
+is an RMW that writes all 16 beats. The same sweep can still be used there to
+rewrite a region's lines in full-line code.
+
+After a core reset the sweep of the mode table sets every region to
+full-line mode and clears PART_CONVERT, while lines written in sector mode
+stay in sector code. The scheduler can write to those lines as soon as
+``sch_req_ready`` rises, which is before software can restore the table, and
+a sub-line write then leaves such a line in full-line code. No point after
+the reset tells which lines of a restored region are still in full-line
+code. To restore sector mode you therefore set PART_CONVERT with all regions
+before the first MODE_TABLE write, and keep it set until every restored sector
+region has had its zero-mask sweep. Until then every sector-aligned write to a
+sector region is an RMW, with a DFI read and a tracker entry held for about 78
+cycles. The partition then sustains at most 200 such writes per 1,000 cycles
+at a tracker depth of 16, against up to 500 plain sector writes (one write
+command every two cycles), and their reads take read-bus cycles from the
+scheduler's reads. The hardware offers no cheaper safe point.
 
 Units
 -----
@@ -404,7 +525,7 @@ dev89 form.
    * - ``sector_check``
      - out
      - 128
-     - Check bytes of all four sectors
+     - Check bytes of all four sectors, coset constant K included
    * - ``full_poison``
      - out
      - 128
@@ -414,7 +535,9 @@ dev89 form.
      - 128
      - Constant b^(16c)·E8 in every check byte of every sector
 
-The syndromes are the received checks XOR the generated checks.
+The syndromes are the received checks XOR the generated checks. The coset
+constant costs no gates, since it only inverts some of the generator's
+outputs.
 
 .. list-table:: ``syndrome_decoder``
    :header-rows: 1
@@ -465,6 +588,19 @@ The syndromes are the received checks XOR the generated checks.
      - 32
      - S_0 of sector *s* (or its non-zero S_c for a check byte) on bits
        8\ *s*\ +7 to 8\ *s*
+   * - ``full_poison_match``
+     - out
+     - 1
+     - The full-line syndrome equals full-line poison
+   * - ``sector_poison_match``
+     - out
+     - 4
+     - The syndrome of sector *s* equals sector poison
+
+The exact poison compares (128 bits against a constant, and 32 bits per
+sector) run in cycle 3 beside the device and byte matches, which are deeper,
+and add five flops to the cycle 3 register. In cycle 4 they only gate the
+choice of code. No stage or latency changes.
 
 .. list-table:: ``line_corrector``
    :header-rows: 1
@@ -500,8 +636,8 @@ The syndromes are the received checks XOR the generated checks.
    * - ``sector_bad``
      - out
      - 4
-     - Sector mode: sectors whose old contents were uncorrectable, zero when
-       decoded in the other code
+     - Sector mode: sectors whose old contents were uncorrectable, zero
+       unless the status is uncorrectable
    * - ``position``
      - out
      - 7
@@ -594,15 +730,26 @@ The entry lives about 78 cycles, inside the 80-cycle budget that the
 throughput figure needs. The RTL can move a step by a cycle as long as the
 budget holds.
 
-When the write cannot go out in the cycle it is presented (for example while
-``dfi_cmd_ready`` is low), the merged line is written back into its own slot
-with a full mask. This write takes the write buffer's write port ahead of the
-intake. The tracker entry stays live and keeps what the later encode needs:
-the mode, the poison flags and the sectors to write. The write then goes out
-from the slot like a full write, with poison and sector masks applied again,
-and the entry retires when that command is accepted. Without the write-back,
-16 merged lines could arrive with nowhere to wait, since read data cannot be
-stalled.
+When the gearbox cannot take the write in the cycle it is offered, because
+its command register still holds a command that is not accepted (for example
+while ``dfi_cmd_ready`` is low) or another write is accepted in that cycle,
+the merged line is written back into its own slot with a full mask. A write
+that the gearbox has taken stays presented until it is accepted. The
+write-back takes the write buffer's write port ahead of the intake. The
+tracker entry stays live and keeps the mode, the sectors to write
+and the poison flags exactly as the merge decided them, and the slot's mask is
+never used again. When the line is read back from the slot, it is encoded in
+the kept mode, poisoned by the kept flags and written with the kept sectors'
+beats, so it leaves as it would have left straight from the merge. The entry
+retires when that command is accepted. Without the write-back, 16 merged lines
+could arrive with nowhere to wait, since read data cannot be stalled.
+
+A merged line, straight from the merge or read back from its slot, goes to
+the gearbox ahead of the commands that wait in request order. A kept line is
+not read back while the old line of another RMW is being decoded, and among
+kept lines the lowest tracker entry goes first. The read-back takes a few
+cycles, and waiting commands can go out meanwhile, so the interface leaves the
+place of an RMW write among later requests to other lines free.
 
 Throughput
 ----------

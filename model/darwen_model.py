@@ -8,6 +8,10 @@ SECTOR_POLY = 0x11D
 E64 = 0xA5A5_A5A5_A5A5_A5A5
 E8 = 0xA5
 
+# Coset constant of the sector code, the first 128 bits of the fraction of pi.
+# Byte 4s+c is added to check byte c of sector s, so that sparse lines of the two codes lie far apart.
+SECTOR_COSET = 0x243F_6A88_85A3_08D3_1319_8A2E_0370_7344
+
 FULL = 0
 SECTOR = 1
 
@@ -197,13 +201,18 @@ def full_check(data):
 CHECK_ROWS = [[GF8_TABLE[beta(check * position)] for position in range(16)] for check in range(4)]
 
 
-def sector_check_bytes(data):
+SECTOR_COSET_BYTES = [[(SECTOR_COSET >> (8 * (4 * sector + check))) & 0xFF for check in range(4)]
+                      for sector in range(4)]
+
+
+def sector_check_bytes(data, coset=None):
     values = data.to_bytes(64, "little")
+    offsets = SECTOR_COSET_BYTES if coset is None else coset
     result = []
     for sector in range(4):
         row = []
         for check in range(4):
-            value = 0
+            value = offsets[sector][check]
             for position, multiply in enumerate(CHECK_ROWS[check]):
                 value ^= multiply[values[16 * sector + position]]
             row.append(value)
@@ -211,8 +220,8 @@ def sector_check_bytes(data):
     return result
 
 
-def sector_check(data):
-    return sector_bytes_to_dev89(sector_check_bytes(data))
+def sector_check(data, coset=None):
+    return sector_bytes_to_dev89(sector_check_bytes(data, coset))
 
 
 FULL_POISON = pq_to_dev89(E64, gf64_mul_alpha_power(E64, 8))
@@ -238,8 +247,8 @@ def full_syndrome(line):
     return parity ^ stored_parity, weighted ^ stored_weighted
 
 
-def sector_syndrome(line):
-    generated = sector_check_bytes(line_data(line))
+def sector_syndrome(line, coset=None):
+    generated = sector_check_bytes(line_data(line), coset)
     stored = dev89_to_sector_bytes(line_checks(line))
     return [[generated[s][c] ^ stored[s][c] for c in range(4)] for s in range(4)]
 
@@ -255,10 +264,13 @@ class Decode:
         self.sector_bad = sector_bad
         self.code = code
         self.other_code = False
+        self.poison = False
+        self.step = 0
 
     def __repr__(self):
-        return (f"Decode(status={self.status}, position={self.position}, code={self.code}, "
-                f"mismatch={self.mismatch}, other_code={self.other_code}, sector_bad={self.sector_bad:04b})")
+        return (f"Decode(step={self.step}, status={self.status}, position={self.position}, code={self.code}, "
+                f"mismatch={self.mismatch}, other_code={self.other_code}, poison={self.poison}, "
+                f"sector_bad={self.sector_bad:04b})")
 
 
 def decode_full(line):
@@ -324,13 +336,33 @@ def sector_syndrome_zero(line):
     return not any(any(row) for row in sector_syndrome(line))
 
 
+FULL_POISON_SYNDROME = (E64, gf64_mul_alpha_power(E64, 8))
+
+
+def poison_sectors(line):
+    return {s for s, row in enumerate(sector_syndrome(line)) if row == SECTOR_POISON_BYTES}
+
+
+def poisoned(line, mode):
+    if mode == FULL:
+        return full_syndrome(line) == FULL_POISON_SYNDROME
+    return bool(poison_sectors(line))
+
+
 def decode_in(line, mode):
     return decode_full(line) if mode == FULL else decode_sector(line)
 
 
 def decode(line, mode):
     own = decode_in(line, mode)
+    own.step = 1
     if own.status == CLEAN:
+        return own
+
+    # Take poison in the region's code as final, before any fall-back
+    if poisoned(line, mode):
+        own.poison = True
+        own.step = 5
         return own
 
     # Take a line with a zero syndrome in the other code as clean, before any correction
@@ -339,16 +371,47 @@ def decode(line, mode):
     if other_zero:
         result = Decode(CLEAN, line_data(line), mismatch=True, code=other_mode)
         result.other_code = True
+        result.step = 2
         return result
     if own.status == CORRECTED:
+        own.step = 3
         return own
 
     # Correct in the other code only when the region's code cannot
     other = decode_in(line, other_mode)
     if other.status == CORRECTED:
         other.other_code = True
+        other.step = 4
         return other
+    own.step = 5
     return own
+
+
+def check_difference(data):
+    """Return the full-line checks XOR the sector checks of data, without the coset constant."""
+    return full_check(data) ^ sector_check(data) ^ sector_check(0)
+
+
+def data_for_difference(target):
+    """Return data whose check difference is target, by elimination over the 512 data bits."""
+    rows = []
+    for bit in range(512):
+        value = check_difference(1 << bit)
+        combination = 1 << bit
+        for pivot, row_value, row_combination in rows:
+            if (value >> pivot) & 1:
+                value ^= row_value
+                combination ^= row_combination
+        if value:
+            rows.append((value.bit_length() - 1, value, combination))
+    data = 0
+    for pivot, row_value, row_combination in rows:
+        if (target >> pivot) & 1:
+            target ^= row_value
+            data ^= row_combination
+    if target:
+        raise ValueError("difference out of reach")
+    return data
 
 
 # Addresses and request classes
@@ -385,7 +448,7 @@ def classify(is_write, mask, mode, converting=False):
     if not is_write:
         return "read"
     if mask == 0:
-        return "discard"
+        return "rmw" if converting else "discard"
     if mask == FULL_MASK:
         return "full_write"
     if mode == SECTOR and not converting and all(sector_mask(mask, s) in (0, 0xFFFF) for s in range(4)):
@@ -424,7 +487,7 @@ def write_line(kind, mode, data, mask):
     raise ValueError(kind)
 
 
-def rmw_merge(old_line, mode, data, mask):
+def rmw_merge(old_line, mode, data, mask, converting=False):
     """Return (line, beat_mask, old_decode) for the write of a read-modify-write."""
     old = decode(old_line, mode)
     byte_bits = expand_mask(mask)
@@ -437,10 +500,14 @@ def rmw_merge(old_line, mode, data, mask):
             checks ^= FULL_POISON
         return make_line(merged, checks), 0, old
 
-    # Sector mode writes touched sectors, or all four when the old line was in the other code
-    sectors = set(range(4)) if old.other_code else touched_sectors(mask)
-    poisoned = {s for s in sectors if (old.sector_bad >> s) & 1 and sector_mask(mask, s) != 0xFFFF}
-    checks = sector_check(merged) ^ sector_poison(poisoned)
+    # Sector mode writes touched sectors, or all four when the old line was in the other code or the region converts
+    sectors = set(range(4)) if old.other_code or converting else touched_sectors(mask)
+    if converting and old.status == UNCORRECTABLE:
+        # Nothing tells which code the old line was in, so every sector that keeps old bytes is poisoned
+        marked = {s for s in sectors if sector_mask(mask, s) != 0xFFFF}
+    else:
+        marked = {s for s in sectors if (old.sector_bad >> s) & 1 and sector_mask(mask, s) != 0xFFFF}
+    checks = sector_check(merged) ^ sector_poison(marked)
     return make_line(merged, checks), beat_mask_for_sectors(sectors), old
 
 
@@ -491,9 +558,10 @@ class Partition:
 
     def accept(self, request):
         mode = region_mode(request.address, self.mode_words)
-        kind = classify(request.is_write, request.mask, mode, converts(request.address, self.convert))
+        converting = converts(request.address, self.convert)
+        kind = classify(request.is_write, request.mask, mode, converting)
         if kind != "discard":
-            self.intake.append((self.sequence, kind, mode, request))
+            self.intake.append((self.sequence, kind, mode, converting, request))
         self.sequence += 1
 
     def hazard(self, address):
@@ -516,8 +584,8 @@ class Partition:
         while self.in_flight and self.in_flight[0][0] <= self.time:
             _, address, line, sequence, target = self.in_flight.popleft()
             if target is None:
-                _, mode, request = self.tracker[sequence]
-                merged, beat_mask, old = rmw_merge(line, mode, request.data, request.mask)
+                _, mode, converting, request = self.tracker[sequence]
+                merged, beat_mask, old = rmw_merge(line, mode, request.data, request.mask, converting)
                 self.report(address, mode, old)
                 self.pending_writes.append((sequence, address, merged, beat_mask))
                 continue
@@ -545,7 +613,7 @@ class Partition:
         # Issue the head of the intake unless it hits a tracker entry
         if not self.intake:
             return
-        sequence, kind, mode, request = self.intake[0]
+        sequence, kind, mode, converting, request = self.intake[0]
         if self.hazard(request.address):
             return
         if kind == "rmw" and len(self.tracker) >= self.tracker_depth:
@@ -554,7 +622,7 @@ class Partition:
         if kind == "read":
             self.issue_read(sequence, request.address, (mode, request))
         elif kind == "rmw":
-            self.tracker[sequence] = (request.address, mode, request)
+            self.tracker[sequence] = (request.address, mode, converting, request)
             self.issue_read(sequence, request.address, None)
         else:
             line, beat_mask = write_line(kind, mode, request.data, request.mask)
@@ -599,13 +667,14 @@ def sequential_reads(requests, mode_words=None, initial=None, convert=0):
     results = []
     for request in requests:
         mode = region_mode(request.address, mode_words or {})
-        kind = classify(request.is_write, request.mask, mode, converts(request.address, convert))
+        converting = converts(request.address, convert)
+        kind = classify(request.is_write, request.mask, mode, converting)
         line = memory.get(request.address, encode(0, FULL))
         if kind == "read":
             result = decode(line, mode)
             results.append((request.tag, result.data, result.status))
         elif kind == "rmw":
-            merged, beat_mask, _ = rmw_merge(line, mode, request.data, request.mask)
+            merged, beat_mask, _ = rmw_merge(line, mode, request.data, request.mask, converting)
             memory[request.address] = apply_beats(line, merged, beat_mask)
         elif kind != "discard":
             written, beat_mask = write_line(kind, mode, request.data, request.mask)

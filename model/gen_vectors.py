@@ -31,6 +31,10 @@ CODE_CLASSES = {
     0x10: "full-line poison read in a sector region",
     0x11: "sector poison read in a full-line region",
     0x12: "poison over all-zero and all-ones data",
+    0x13: "sparse line in its own mode, one bit in error",
+    0x14: "sparse line in the other mode, one bit in error",
+    0x15: "poison over sparse data, read in either region mode",
+    0x16: "poison over data whose syndrome in the other code is zero or correctable",
 }
 
 MERGE_CLASSES = {
@@ -42,12 +46,16 @@ MERGE_CLASSES = {
     0x25: "old line in the other mode",
     0x26: "old line in the other mode, one device or byte in error",
     0x27: "sector-aligned mask over an old line in the other mode",
+    0x28: "converting region, zero mask",
+    0x29: "converting region, old line uncorrectable",
+    0x2A: "converting sector region, old line in its own code",
 }
 
 
-def header(kind, mode, result):
+def header(kind, mode, result, converting=False):
     corrected_other = result.other_code and not result.mismatch
     flags = (1 if result.mismatch else 0) | (2 if result.status != m.CLEAN else 0) | (4 if corrected_other else 0)
+    flags |= 8 if converting else 0
     position = m.error_position(result) if result.status != m.CLEAN else 0
     return (kind << 24) | (mode << 20) | (result.status << 16) | (position << 8) | (flags << 4) | result.sector_bad
 
@@ -168,6 +176,41 @@ def code_cases(rng):
         for mode in (m.FULL, m.SECTOR):
             add(0x12, mode, data, m.make_line(data, m.full_check(data) ^ m.FULL_POISON), 0)
             add(0x12, mode, data, m.make_line(data, m.sector_check(data) ^ m.sector_poison({0, 1, 2, 3})), 0)
+
+    # Sparse lines with one flipped bit, in their own mode and in the other one
+    sparse = [0x0101, 0x01, 0x5A5A, 0x0E0000570000, 0x2B00000000_0001, 0xE4 << (8 * 57) | 0x27 << 72]
+    for data in sparse:
+        for written in (m.FULL, m.SECTOR):
+            for index, bit in ((1, 0), (17, 0), (20, 3), (rng.randrange(64), rng.randrange(8))):
+                error = m.byte_mask_line(index, 1 << bit)
+                add(0x13, written, data, m.encode(data, written), error)
+                add(0x14, 1 - written, data, m.encode(data, written), error)
+
+    # Poison over sparse data, read in both region modes
+    for data in sparse:
+        for mode in (m.FULL, m.SECTOR):
+            add(0x15, mode, data, m.make_line(data, m.full_check(data) ^ m.FULL_POISON), 0)
+            add(0x15, mode, data, m.make_line(data, m.sector_check(data) ^ m.sector_poison({0})), 0)
+            add(0x15, mode, data, m.make_line(data, m.sector_check(data) ^ m.sector_poison({rng.randrange(4)})), 0)
+
+    # Poison over data chosen so that the other code finds the line clean or correctable
+    for subset in (0b1111, 0b0001, 0b0100):
+        for device in (None, rng.randrange(10)):
+            offset = 0
+            if device is not None:
+                value = rng.getrandbits(64) | 1
+                offset = m.pq_to_dev89(*((value, 0) if device == 8 else (0, value) if device == 9
+                                         else (value, m.gf64_mul_alpha_power(value, device))))
+            poison = m.sector_poison({s for s in range(4) if (subset >> s) & 1})
+            data = m.data_for_difference(poison ^ m.sector_check(0) ^ offset)
+            add(0x16, m.SECTOR, data, m.make_line(data, m.sector_check(data) ^ poison), 0)
+    for sector in (None, rng.randrange(4)):
+        offset = 0
+        if sector is not None:
+            offset = m.sector_bytes_to_dev89([[rng.randrange(1, 256) if s == sector and c == 0 else 0 for c in range(4)]
+                                              for s in range(4)])
+        data = m.data_for_difference(m.FULL_POISON ^ m.sector_check(0) ^ offset)
+        add(0x16, m.FULL, data, m.make_line(data, m.full_check(data) ^ m.FULL_POISON), 0)
     return cases
 
 
@@ -203,7 +246,27 @@ def merge_cases(rng):
     # Converting write of whole sectors over a full-line line, clean and with one bad device
     for error in (0, m.device_symbol_to_line(0x1 << 40, 3)):
         old = rng.getrandbits(512)
-        cases.append((0x27, m.SECTOR, 0xFFFF << (16 * rng.randrange(4)), rng.getrandbits(512), m.encode(old, m.FULL) ^ error))
+        cases.append((0x27, m.SECTOR, 0xFFFF << (16 * rng.randrange(4)), rng.getrandbits(512), m.encode(old, m.FULL) ^ error, True))
+
+    # Converting regions: the zero-mask sweep, uncorrectable old lines and lines already in the region's code
+    for mode in (m.FULL, m.SECTOR):
+        for written in (m.FULL, m.SECTOR):
+            old = rng.getrandbits(512)
+            cases.append((0x28, mode, 0, rng.getrandbits(512), m.encode(old, written), True))
+        old = rng.getrandbits(512)
+        cases.append((0x28, mode, 0, 0, m.make_line(old, m.full_check(old) ^ m.FULL_POISON), True))
+        old = rng.getrandbits(512)
+        cases.append((0x28, mode, 0, 0, m.make_line(old, m.sector_check(old) ^ m.sector_poison({2})), True))
+    for mask in (1 << 20, 0xFFFF | 1 << 40, rng.getrandbits(64)):
+        cases.append((0x29, m.SECTOR, mask, rng.getrandbits(512), m.make_line(0, m.FULL_POISON), True))
+        old = rng.getrandbits(512)
+        error = sector_byte_error(1, 3, 0x42) ^ sector_byte_error(1, 12, 0x18)
+        cases.append((0x29, m.SECTOR, mask, rng.getrandbits(512), m.encode(old, m.SECTOR) ^ error, True))
+        cases.append((0x29, m.FULL, mask, rng.getrandbits(512), m.make_line(old, m.full_check(old) ^ m.FULL_POISON), True))
+    for mask in (1 << 5, 0xFFFF << 16):
+        old = rng.getrandbits(512)
+        cases.append((0x2A, m.SECTOR, mask, rng.getrandbits(512), m.encode(old, m.SECTOR), True))
+        cases.append((0x2A, m.SECTOR, mask, rng.getrandbits(512), m.encode(old, m.SECTOR) ^ sector_byte_error(3, 4, 0x81), True))
 
     # Full-line uncorrectable old line
     for mask in masks():
@@ -260,7 +323,7 @@ MERGE_FORMAT = """\
 //   [1891:1888] old line status (0 clean, 1 corrected, 2 uncorrectable)
 //   [1887:1880] old line error position (0 when clean)
 //   [1879:1876] bit 0 old line decoded through the mode-mismatch rule, bit 1 error report expected,
-//               bit 2 old line corrected in the other mode's code
+//               bit 2 old line corrected in the other mode's code, bit 3 the line's region matches PART_CONVERT
 //   [1875:1872] old line uncorrectable sectors (sector mode)
 //   [1871:1808] write byte mask, bit i = byte i
 //   [1807:1296] write data
@@ -291,9 +354,11 @@ def write_code_vectors(path, cases):
 
 def write_merge_vectors(path, cases):
     rows = []
-    for kind, mode, mask, data, old_line in cases:
-        line, beat_mask, old = m.rmw_merge(old_line, mode, data, mask)
-        word = header(kind, mode, old)
+    for case in cases:
+        kind, mode, mask, data, old_line = case[:5]
+        converting = len(case) > 5 and case[5]
+        line, beat_mask, old = m.rmw_merge(old_line, mode, data, mask, converting)
+        word = header(kind, mode, old, converting)
         for field, width in ((mask, 64), (data, 512), (old_line, 640), (written_beats(line, beat_mask), 640), (beat_mask, 16)):
             word = (word << width) | field
         rows.append(f"{word:0476x}\n")

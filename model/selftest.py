@@ -52,8 +52,15 @@ def known_answers(check, m):
 
     # GF(2^8) with 0x11D gives b^8 = 0x1D, b^9 = 0x3A, b^16 = 0x4C
     check.expect(m.beta(8) == 0x1D and m.beta(9) == 0x3A and m.beta(16) == 0x4C, "powers of b")
-    check.expect(m.sector_check_bytes(1 << (8 * 4))[0][2] == 0x1D, "check 2 of byte 4")
-    check.expect(m.sector_check_bytes(1 << (8 * 3))[0][3] == 0x3A, "check 3 of byte 3")
+    plain = [[0] * 4 for _ in range(4)]
+    check.expect(m.sector_check_bytes(1 << (8 * 4), plain)[0][2] == 0x1D, "check 2 of byte 4")
+    check.expect(m.sector_check_bytes(1 << (8 * 3), plain)[0][3] == 0x3A, "check 3 of byte 3")
+
+    # The zero line's sector checks are the coset constant, byte 4s+c in check c of sector s
+    zero_checks = m.sector_check_bytes(0)
+    check.expect(zero_checks[0][0] == 0x44 and zero_checks[0][3] == 0x03 and zero_checks[3][3] == 0x24,
+                 f"coset bytes {zero_checks}")
+    check.expect(m.sector_check_bytes(1 << (8 * 4))[0][2] == 0x1D ^ 0x70, "check 2 of byte 4 with the coset")
     check.expect(m.SECTOR_POISON_BYTES[1] == m.gf8_mul(0xA5, 0x4C), "sector poison byte 1")
 
     # Byte 16s+2d+h sits on device d in beats 4s+2h and 4s+2h+1, low nibble first
@@ -357,13 +364,14 @@ def conversion(check, m, rng):
     for convert, line, expected in cases:
         check.expect(m.converts(line, convert) == expected, f"PART_CONVERT {convert:08x} for line {line:x}")
 
-    # Only sub-line writes in sector regions change class
+    # A zero mask rewrites the line in both modes, and only sector regions change class otherwise
     masks = [0, m.FULL_MASK, 0xFFFF, 0xFFFF << 48, 0x0F, 1 << 63]
     for mask in masks:
-        full_line = m.classify(True, mask, m.FULL)
-        check.expect(m.classify(True, mask, m.FULL, True) == full_line, f"full-line region mask {mask:x}")
+        full_line = "rmw" if mask == 0 else m.classify(True, mask, m.FULL)
+        converted = m.classify(True, mask, m.FULL, True)
+        check.expect(converted == full_line, f"converting full-line region mask {mask:x}: {converted}")
         converted = m.classify(True, mask, m.SECTOR, True)
-        expected = {0: "discard", m.FULL_MASK: "full_write"}.get(mask, "rmw")
+        expected = {m.FULL_MASK: "full_write"}.get(mask, "rmw")
         check.expect(converted == expected, f"converting sector region mask {mask:x}: {converted}")
     check.expect(m.classify(False, 0, m.SECTOR, True) == "read", "converting read")
 
@@ -535,10 +543,160 @@ def ordering(check, m, rng):
         check.expect(not faults, f"run {run}: command order {faults[:2]}")
 
 
+# Cross-code cases A to G and the conversion sweep
+
+def line_of(values):
+    data = 0
+    for index, value in values.items():
+        data |= value << (8 * index)
+    return data
+
+
+def bit_error(m, index, bit):
+    return m.byte_mask_line(index, 1 << bit)
+
+
+def cross_code_cases(check, m):
+    # F: bytes 0 and 1 hold 0x01 in a full-line region, bit 0 of byte 1 flips
+    data = line_of({0: 0x01, 1: 0x01})
+    result = m.decode(m.encode(data, m.FULL) ^ bit_error(m, 1, 0), m.FULL)
+    check.expect(result.step == 3 and result.status == m.CORRECTED and result.position == 0 and result.data == data,
+                 f"case F: {result}")
+
+    # G: byte 0 holds 0x01 in a sector region, bit 0 of byte 1 flips
+    data = line_of({0: 0x01})
+    result = m.decode(m.encode(data, m.SECTOR) ^ bit_error(m, 1, 0), m.SECTOR)
+    check.expect(result.step == 3 and result.status == m.CORRECTED and result.position == 1 and result.data == data,
+                 f"case G: {result}")
+
+    # A: the same sector line read in a full-line region after a core reset, bit 0 of byte 17 flips
+    result = m.decode(m.encode(data, m.SECTOR) ^ bit_error(m, 17, 0), m.FULL)
+    check.expect(result.step == 4 and result.code == m.SECTOR and result.position == 17 and result.data == data,
+                 f"case A: {result}")
+
+    # B: a full-line line in a converting sector region, bit 3 of byte 20 flips, then an RMW of byte 33
+    data = line_of({0: 0x5A, 1: 0x5A})
+    stored = m.encode(data, m.FULL) ^ bit_error(m, 20, 3)
+    result = m.decode(stored, m.SECTOR)
+    check.expect(result.step == 4 and result.code == m.FULL and result.position == 2 and result.data == data,
+                 f"case B read: {result}")
+    line, beats, _ = m.rmw_merge(stored, m.SECTOR, 0x77 << (8 * 33), 1 << 33, converting=True)
+    result = m.decode(m.apply_beats(stored, line, beats), m.SECTOR)
+    check.expect(beats == 0 and result.step == 1 and result.data == data | 0x77 << (8 * 33), f"case B merge: {result}")
+
+    # C: full-line poison over bytes 2 and 5 in a full-line region stays uncorrectable through an RMW
+    data = line_of({2: 0x57, 5: 0x0E})
+    stored = m.make_line(data, m.full_check(data) ^ m.FULL_POISON)
+    result = m.decode(stored, m.FULL)
+    check.expect(result.step == 5 and result.poison and result.status == m.UNCORRECTABLE and result.data == data,
+                 f"case C read: {result}")
+    line, beats, _ = m.rmw_merge(stored, m.FULL, 0x11 << 72, 1 << 9)
+    result = m.decode(line, m.FULL)
+    check.expect(result.poison and result.data == data | 0x11 << 72, f"case C merge: {result}")
+
+    # D: full-line poison on the zero line in a sector region, then a converting RMW and a write of sector 0
+    stored = m.make_line(0, m.FULL_POISON)
+    result = m.decode(stored, m.SECTOR)
+    check.expect(result.step == 5 and result.sector_bad == 0b1111 and result.data == 0, f"case D read: {result}")
+    line, beats, _ = m.rmw_merge(stored, m.SECTOR, 0x77 << 160, 1 << 20, converting=True)
+    stored = m.apply_beats(stored, line, beats)
+    result = m.decode(stored, m.SECTOR)
+    check.expect(beats == 0 and result.poison and result.sector_bad == 0b1111 and result.data == 0x77 << 160,
+                 f"case D merge: {result}")
+    line, beats, _ = m.rmw_merge(stored, m.SECTOR, (1 << 128) - 1, 0xFFFF, converting=True)
+    stored = m.apply_beats(stored, line, beats)
+    result = m.decode(stored, m.SECTOR)
+    check.expect(result.sector_bad == 0b1110 and result.data == (0x77 << 160) | ((1 << 128) - 1),
+                 f"case D sector 0 written: {result}")
+
+    # E: sector poison on sector 0 over bytes 0 and 6, then an RMW of sector 1 outside a converting region
+    data = line_of({0: 0x01, 6: 0x2B})
+    stored = m.make_line(data, m.sector_check(data) ^ m.sector_poison({0}))
+    result = m.decode(stored, m.SECTOR)
+    check.expect(result.step == 5 and result.poison and result.sector_bad == 0b0001 and result.data == data,
+                 f"case E read: {result}")
+    line, beats, _ = m.rmw_merge(stored, m.SECTOR, 0x99 << 136, 1 << 17)
+    result = m.decode(m.apply_beats(stored, line, beats), m.SECTOR)
+    check.expect(beats == 0xFF0F and result.poison and result.sector_bad == 0b0001, f"case E merge: {result}")
+
+
+def poison_before_fallback(check, m, rng):
+    # Data chosen so that the other code finds a poisoned line clean, or correctable on one device
+    for device in (None, 0, 5, 8, 9):
+        offset = 0
+        if device is not None:
+            value = rng.getrandbits(64) | 1
+            parity, weighted = (value, 0) if device == 8 else (0, value) if device == 9 else (
+                value, m.gf64_mul_alpha_power(value, device))
+            offset = m.pq_to_dev89(parity, weighted)
+        for subset in (0b0001, 0b1000, 0b1111):
+            poison = m.sector_poison({s for s in range(4) if (subset >> s) & 1})
+            data = m.data_for_difference(poison ^ m.sector_check(0) ^ offset)
+            line = m.make_line(data, m.sector_check(data) ^ poison)
+            other = m.decode_full(line)
+            result = m.decode(line, m.SECTOR)
+            check.expect(other.status != m.UNCORRECTABLE and result.poison and result.sector_bad == subset
+                         and result.data == data, f"sector poison {subset:04b}, device {device}: {result}")
+
+    # Full-line poison whose sector syndrome is zero, or correctable in one sector
+    for sector in (None, 0, 3):
+        offset = 0
+        if sector is not None:
+            rows = [[0x3C if s == sector and c == 2 else 0 for c in range(4)] for s in range(4)]
+            offset = m.sector_bytes_to_dev89(rows)
+        data = m.data_for_difference(m.FULL_POISON ^ m.sector_check(0) ^ offset)
+        line = m.make_line(data, m.full_check(data) ^ m.FULL_POISON)
+        other = m.decode_sector(line)
+        result = m.decode(line, m.FULL)
+        check.expect(other.status != m.UNCORRECTABLE and result.poison and result.status == m.UNCORRECTABLE
+                     and result.data == data, f"full-line poison, sector {sector}: {result}")
+
+
+def conversion_sweep(check, m, rng):
+    # A zero-mask write converts a line in place, keeps its data and keeps poison
+    region = 9
+    address = region << 15
+    words = {0: 1 << region}
+    old = rng.getrandbits(512)
+    for name, stored, expected_status in (
+            ("clean", m.encode(old, m.FULL), m.CLEAN),
+            ("one bad device", m.encode(old, m.FULL) ^ m.device_symbol_to_line(0x1F00, 4), m.CLEAN),
+            ("poisoned", m.make_line(old, m.full_check(old) ^ m.FULL_POISON), m.UNCORRECTABLE)):
+        partition = m.Partition(mode_words=words, convert=m.CONVERT_ENABLE | region)
+        partition.dram[address] = stored
+        partition.accept(m.Request(True, address, mask=0))
+        partition.accept(m.Request(False, address, tag=3))
+        check.expect(partition.drain(), f"{name} sweep drains")
+        roles = [role for _, _, _, role in partition.dfi_log]
+        _, data, status = partition.responses[0]
+        final = m.decode(partition.dram[address], m.SECTOR)
+        check.expect(roles == ["rmw_read", "rmw_write", "read"] and status == expected_status and data == old
+                     and final.step in (1, 5) and not final.mismatch, f"{name} line swept: {roles} {final}")
+        if expected_status == m.UNCORRECTABLE:
+            check.expect(final.sector_bad == 0b1111 and final.poison, f"poison kept in every sector: {final}")
+
+    # Outside a converting region a zero mask is discarded
+    partition = m.Partition(mode_words=words, convert=m.CONVERT_ENABLE | (region + 1))
+    partition.accept(m.Request(True, address, mask=0))
+    check.expect(partition.drain() and not partition.dfi_log, "zero mask discarded")
+
+
+def cross_code_search(check, m):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import cross_code_search as search
+
+    # The plain sector code must fail the search, the coset code must pass it
+    quiet = []
+    check.expect(search.run(0, "fast", say=quiet.append) > 0, "the search finds the plain sector code's faults")
+    failures = search.run(m.SECTOR_COSET, "fast")
+    check.expect(failures == 0, f"{failures} sparse lines zero or correctable in the other code")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "darwen_model.py"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--no-search", action="store_true", help="skip the sparse-line search")
     arguments = parser.parse_args()
 
     m = load_model(arguments.model)
@@ -564,7 +722,12 @@ def main():
     check.group("classification", classification, m)
     check.group("conversion", conversion, m, rng)
     check.group("deferred merge", deferred_rmw, m, rng)
+    check.group("cross-code cases A to G", cross_code_cases, m)
+    check.group("poison before the fall-back", poison_before_fallback, m, rng)
+    check.group("conversion sweep", conversion_sweep, m, rng)
     check.group("ordering", ordering, m, rng)
+    if not arguments.no_search:
+        check.group("cross-code search", cross_code_search, m)
 
     if check.failures:
         print(f"SELFTEST FAIL: {check.failures} of {check.checks} checks failed")

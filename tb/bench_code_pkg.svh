@@ -9,17 +9,27 @@ package bench_code_pkg;
   localparam logic [63:0] POISON_FULL = 64'hA5A5_A5A5_A5A5_A5A5;
   localparam logic [7:0] POISON_SECTOR = 8'hA5;
 
+  // Tabulated poison values, checked against the bench's own field arithmetic
+  localparam logic [63:0] POISON_FULL_Q = 64'hA5A5_A5A5_A5A5_AB97;
+  localparam logic [31:0] POISON_SECTOR_CHECKS = 32'hCBAC_DDA5;
+
+  // Coset constant of the sector code. Byte 4s+c goes into check byte c of sector s.
+  localparam logic [127:0] SECTOR_COSET = 128'h243F_6A88_85A3_08D3_1319_8A2E_0370_7344;
+
   localparam logic [1:0] STATUS_CLEAN = 2'b00;
   localparam logic [1:0] STATUS_CORRECTED = 2'b01;
   localparam logic [1:0] STATUS_UNCORRECTABLE = 2'b10;
   localparam logic [6:0] POSITION_UNCORRECTABLE = 7'd127;
 
-  // The code field is the code that decoded the line, and so the report's mode
+  // The code field is the code that decoded the line, and so the report's mode. Step is the
+  // rule of the decode order that gave the result (1 to 5).
   typedef struct {
     logic [1:0] status;
     logic mismatch;
     logic other_code;
     logic code;
+    logic poisoned;
+    int step;
     logic [3:0] sector_bad;
     logic [6:0] position;
     data_t data;
@@ -114,7 +124,7 @@ package bench_code_pkg;
     return {weighted, parity};
   endfunction
 
-  // Compute sector checks, byte c at [8c +: 8]
+  // Compute sector checks, byte c at [8c +: 8], coset constant included
   function automatic logic [31:0] sector_checks(data_t data, int sector);
     logic [31:0] checks;
     logic [7:0] sum;
@@ -122,9 +132,17 @@ package bench_code_pkg;
       sum = '0;
       for (int j = 15; j >= 0; j--)
         sum = times_b_power(sum, row) ^ data[8*(16*sector + j) +: 8];
-      checks[8*row +: 8] = sum;
+      checks[8*row +: 8] = sum ^ SECTOR_COSET[8*(4*sector + row) +: 8];
     end
     return checks;
+  endfunction
+
+  // Syndrome of one sector that sector poison alone gives
+  function automatic logic [31:0] sector_poison_syndrome();
+    logic [31:0] syndrome;
+    for (int row = 0; row < 4; row++)
+      syndrome[8*row +: 8] = times_b_power(POISON_SECTOR, 16 * row);
+    return syndrome;
   endfunction
 
   // Check byte c of sector s: device 8 + c/2, symbol byte 2s + c%2
@@ -237,6 +255,8 @@ package bench_code_pkg;
     result.mismatch = 1'b0;
     result.other_code = 1'b0;
     result.code = code;
+    result.poisoned = 1'b0;
+    result.step = 1;
     result.sector_bad = '0;
     result.status = STATUS_CLEAN;
     result.position = POSITION_UNCORRECTABLE;
@@ -310,7 +330,8 @@ package bench_code_pkg;
     return result;
   endfunction
 
-  // Decode in the region's code, falling back to the other code
+  // Decode in the region's code, falling back to the other code by the five steps of the
+  // decode order. Poison of the region's own code closes both fall-backs.
   function automatic decode_t decode_line(line_t line, logic sector_mode);
     decode_t own;
     decode_t other;
@@ -319,6 +340,7 @@ package bench_code_pkg;
     logic [63:0] syndrome_p;
     logic [63:0] syndrome_q;
     logic [127:0] syndromes;
+    logic poisoned;
     logic other_zero;
 
     // Form syndromes of both codes
@@ -329,27 +351,50 @@ package bench_code_pkg;
     for (int sector = 0; sector < 4; sector++)
       syndromes[32*sector +: 32] = received_sector_checks(line, sector) ^ sector_checks(data, sector);
 
+    // Match the region's own poison exactly
+    poisoned = 1'b0;
+    if (sector_mode) begin
+      for (int sector = 0; sector < 4; sector++)
+        if (syndromes[32*sector +: 32] == sector_poison_syndrome())
+          poisoned = 1'b1;
+    end else begin
+      poisoned = syndrome_p == POISON_FULL && syndrome_q == times_a_power(POISON_FULL, 8);
+    end
+
+    // Step 1, zero in the region's code
     own = sector_mode ? decode_sectors(data, syndromes) : decode_full(data, syndrome_p, syndrome_q);
+    own.poisoned = poisoned;
     if (own.status == STATUS_CLEAN)
       return own;
 
-    // Apply the mode-mismatch rule before any correction
+    // Step 2, zero in the other code
     other_zero = sector_mode ? (syndrome_p == '0 && syndrome_q == '0) : (syndromes == '0);
-    if (other_zero) begin
+    if (other_zero && !poisoned) begin
       other = clean_decode(data, !sector_mode);
       other.mismatch = 1'b1;
       other.other_code = 1'b1;
+      other.step = 2;
       return other;
     end
-    if (own.status == STATUS_CORRECTED)
-      return own;
 
-    // Correct in the other code only when the region's code cannot
-    other = sector_mode ? decode_full(data, syndrome_p, syndrome_q) : decode_sectors(data, syndromes);
-    if (other.status == STATUS_CORRECTED) begin
-      other.other_code = 1'b1;
-      return other;
+    // Step 3, correctable in the region's code
+    if (own.status == STATUS_CORRECTED) begin
+      own.step = 3;
+      return own;
     end
+
+    // Step 4, correctable in the other code
+    if (!poisoned) begin
+      other = sector_mode ? decode_full(data, syndrome_p, syndrome_q) : decode_sectors(data, syndromes);
+      if (other.status == STATUS_CORRECTED) begin
+        other.other_code = 1'b1;
+        other.step = 4;
+        return other;
+      end
+    end
+
+    // Step 5, uncorrectable in the region's code
+    own.step = 5;
     return own;
   endfunction
 

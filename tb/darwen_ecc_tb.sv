@@ -1768,6 +1768,7 @@ module darwen_ecc_tb;
     logic [1:0] status;
     logic [31:0] rdata;
     int next_line [PARTS];
+    int parks_before [PARTS];
     real rate;
     real lowest_rate;
 
@@ -1854,6 +1855,8 @@ module darwen_ecc_tb;
     // slots that the intake lets in
     $display("traffic: 16 merged lines parked and full writes behind them, then every line read back");
     foreach (parts[p])
+      parks_before[p] = parts[p].parks;
+    foreach (parts[p])
       for (int i = 0; i < 16; i++)
         void'(parts[p].push_write(line_address(0, 400 + i), random_data(), random_partial_mask()));
     waited = 0;
@@ -1872,6 +1875,11 @@ module darwen_ecc_tb;
     $display("traffic: partition 4 holds %0d write buffer slots with dfi_cmd_ready low", rdata[22:16]);
     hold_ready_low(0);
     drain();
+    foreach (parts[p])
+      if (parts[p].parks == parks_before[p])
+        fail($sformatf("partition %0d parked no merged line", p));
+      else
+        $display("traffic: partition %0d parked %0d merged lines", p, parts[p].parks - parks_before[p]);
     foreach (parts[p])
       for (int i = 0; i < 36; i++)
         void'(parts[p].push_read(line_address(0, 400 + i)));
@@ -1919,6 +1927,8 @@ module darwen_ecc_tb;
     int converted;
     int reads_before [PARTS];
     BenchRequest converted_reads [PARTS];
+    BenchRequest sweep [3 * PARTS];
+    BenchRequest swept_reads [3 * PARTS];
 
     set_mode_all(1, 1);
     $display("errors: every single-device error in full-line mode");
@@ -2050,6 +2060,49 @@ module darwen_ecc_tb;
       ring_expect(1'b1, part_register(p, 10'h201), 32'h0, RING_OK);
       parts[p].set_convert(32'h0);
     end
+
+    // Line 0 is clean, line 1 poisoned in full-line code and line 2 has one bad device
+    $display("errors: zero-mask sweep of region 13 into sector mode in every partition, each register write waiting for its ok");
+    foreach (parts[p])
+      for (int i = 0; i < 3; i++)
+        void'(parts[p].push_write(line_address(13, i), random_data(), '1));
+    drain();
+    foreach (parts[p]) begin
+      parts[p].corrupt(line_address(13, 1), device_error(2, 64'h10) ^ device_error(5, 64'h300));
+      parts[p].corrupt(line_address(13, 2), device_error(p, {$urandom(), $urandom() | 1}));
+      void'(parts[p].push_write(line_address(13, 1), random_data(), random_partial_mask()));
+    end
+    drain();
+    foreach (parts[p]) begin
+      ring_expect(1'b1, part_register(p, 10'h201), 32'h8000_000D, RING_OK);
+      parts[p].set_convert(32'h8000_000D);
+    end
+    set_mode_all(13, 1);
+    foreach (parts[p])
+      for (int i = 0; i < 3; i++)
+        sweep[3 * p + i] = parts[p].push_write(line_address(13, i), random_data(), '0);
+    while (most_queued() > 0)
+      tick();
+    foreach (parts[p]) begin
+      ring_expect(1'b1, part_register(p, 10'h201), 32'h0, RING_OK);
+      parts[p].set_convert(32'h0);
+    end
+    drain();
+    foreach (parts[p]) begin
+      if (sweep[3 * p].kind != KIND_RMW || sweep[3 * p].decoded.step != 2 ||
+          sweep[3 * p + 1].kind != KIND_RMW || sweep[3 * p + 1].decoded.step != 5 ||
+          sweep[3 * p + 2].kind != KIND_RMW || sweep[3 * p + 2].decoded.step != 4)
+        fail($sformatf("partition %0d: the sweep's zero-mask writes end in steps %0d, %0d and %0d in the bench model, not 2, 5 and 4",
+                       p, sweep[3 * p].decoded.step, sweep[3 * p + 1].decoded.step, sweep[3 * p + 2].decoded.step));
+      for (int i = 0; i < 3; i++)
+        swept_reads[3 * p + i] = parts[p].push_read(line_address(13, i));
+    end
+    drain();
+    foreach (parts[p])
+      if (swept_reads[3 * p].decoded.step != 1 || swept_reads[3 * p + 1].decoded.step != 5 ||
+          !swept_reads[3 * p + 1].decoded.poisoned || swept_reads[3 * p + 2].decoded.step != 1 ||
+          swept_reads[3 * p + 1].decoded.sector_bad !== 4'hF)
+        fail($sformatf("partition %0d: the swept lines do not read clean, poisoned in every sector and clean", p));
 
     $display("errors: random device and byte errors in mixed traffic");
     feed_all(320, 2, 64, 50, 40, 10);

@@ -531,42 +531,99 @@ module ecc_part_tb;
     drain();
   endtask
 
+  // Return the number written just before a word of a line, or -1
+  function automatic int number_before(string line, string word);
+    int value;
+    int scale;
+    for (int i = 0; i + word.len() <= line.len(); i++)
+      if (line.substr(i, i + word.len() - 1) == word) begin
+        value = 0;
+        scale = 1;
+        for (int j = i - 1; j >= 0 && line[j] >= "0" && line[j] <= "9"; j--) begin
+          value += scale * (line[j] - "0");
+          scale *= 10;
+        end
+        return scale == 1 ? -1 : value;
+      end
+    return -1;
+  endfunction
+
+  // Read a generated vector file. Its header gives the record width and count, and the records
+  // read must match both, so a regenerated file of another size is read whole or fails.
+  task automatic read_vectors(string path, int width, output logic [2335:0] records [$]);
+    int fd;
+    string line;
+    int header_width;
+    int header_count;
+    int digits;
+    logic [2335:0] record;
+    records.delete();
+    header_width = -1;
+    header_count = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        if (number_before(line, "-bit hex word") > 0) begin
+          header_width = number_before(line, "-bit hex word");
+          header_count = number_before(line, " records");
+        end
+        continue;
+      end
+      if ($sscanf(line, "%h", record) != 1)
+        continue;
+      digits = 0;
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] >= "0" && line[i] <= "9" || line[i] >= "a" && line[i] <= "f" || line[i] >= "A" && line[i] <= "F")
+          digits++;
+      if (digits != width / 4)
+        fail($sformatf("%s record %0d has %0d hex digits, not %0d", path, records.size(), digits, width / 4));
+      records.push_back(record);
+    end
+    $fclose(fd);
+    if (header_width != width)
+      fail($sformatf("%s holds %0d-bit records, the bench reads the %0d-bit layout", path, header_width, width));
+    if (header_count != records.size())
+      fail($sformatf("%s header gives %0d records, %0d read", path, header_count, records.size()));
+    $display("errors: %0d records of %0d bits read from %s", records.size(), header_width, path);
+  endtask
+
   // Check the model's decoder cases, then read them through the partition
-  task automatic check_code_vectors();
-    logic [2335:0] records [0:255];
+  task automatic check_code_vectors(output int count);
+    logic [2335:0] records [$];
     logic [2335:0] record;
     decode_t decoded;
     bit sector_mode;
     line_t line;
-    int count;
     int differ;
-    // Mark unused words, since Verilator has no unknown value to test for
-    foreach (records[i])
-      records[i] = '1;
-    $readmemh("tests/cases/code_vectors.hex", records);
+    read_vectors("tests/cases/code_vectors.hex", 2336, records);
     count = 0;
     differ = 0;
     foreach (records[i]) begin
       record = records[i];
-      if (record[2335:2328] == 8'hFF)
-        break;
       sector_mode = record[2324];
       line = record[1791:1152] ^ record[1151:512];
-      decoded = decode_line(line, sector_mode);
+      decoded = LineCodes::decode(line, sector_mode);
       if (decoded.status !== record[2321:2320] || decoded.mismatch !== record[2308] ||
           (decoded.status != STATUS_CLEAN) !== record[2309] ||
           (decoded.other_code && !decoded.mismatch) !== record[2310] ||
           (decoded.status != STATUS_CLEAN && decoded.position !== record[2318:2312]) ||
           (sector_mode && decoded.sector_bad !== record[2307:2304])) begin
-        fail($sformatf("code vector %0d (class %h) decodes to status %b position %0d, the model says %b position %0d",
-                       i, record[2335:2328], decoded.status, decoded.position, record[2321:2320], record[2318:2312]));
+        fail($sformatf("code vector %0d (class %h) decodes to status %b position %0d in step %0d, the model says %b position %0d",
+                       i, record[2335:2328], decoded.status, decoded.position, decoded.step, record[2321:2320],
+                       record[2318:2312]));
         differ++;
       end else if (decoded.data !== record[511:0]) begin
         fail($sformatf("code vector %0d (class %h) decoded data differs from the model", i, record[2335:2328]));
         differ++;
       end
-      if (record[2335:2328] == 8'h00 && encode_line(record[2303:1792], sector_mode) !== record[1791:1152])
-        fail($sformatf("code vector %0d encodes differently from the model", i));
+      if (!LineCodes::known_encoding(record[2303:1792], record[1791:1152])) begin
+        fail($sformatf("code vector %0d (class %h) line as written is no encoding of the bench's", i, record[2335:2328]));
+        differ++;
+      end
 
       // Read the stored line through the partition
       part.store(line_address(sector_mode, 1000 + i), line);
@@ -579,46 +636,57 @@ module ecc_part_tb;
     drain();
   endtask
 
-  // Check the model's merge cases, then write them through the partition
-  task automatic check_merge_vectors();
-    logic [1903:0] records [0:63];
+  // Check the model's merge cases, then write them through the partition. The cases of a
+  // converting region go in a second pass with PART_CONVERT set for all regions.
+  task automatic check_merge_vectors(int first_line);
+    logic [2335:0] records [$];
     logic [1903:0] record;
     decode_t decoded;
     bit sector_mode;
+    bit converting;
     line_t new_line;
     logic [15:0] beat_mask;
     bit [33:0] addr;
     int count;
-    foreach (records[i])
-      records[i] = '1;
-    $readmemh("tests/cases/merge_vectors.hex", records);
+    read_vectors("tests/cases/merge_vectors.hex", 1904, records);
     count = 0;
-    foreach (records[i]) begin
-      record = records[i];
-      if (record[1903:1896] == 8'hFF)
-        break;
-      sector_mode = record[1892];
-      decoded = decode_line(record[1295:656], sector_mode);
-      PartitionChecker::predict_rmw(decoded, sector_mode, record[1807:1296], record[1871:1808], new_line, beat_mask);
-      if (decoded.status !== record[1889:1888] || decoded.mismatch !== record[1876] ||
-          (decoded.other_code && !decoded.mismatch) !== record[1878])
-        fail($sformatf("merge vector %0d (class %h) old line decodes to status %b, the model says %b",
-                       i, record[1903:1896], decoded.status, record[1889:1888]));
-      if (beat_mask !== record[15:0] || merge_beats('0, new_line, beat_mask) !== record[655:16])
-        fail($sformatf("merge vector %0d (class %h) differs from the bench model, beat mask %h, the model says %h",
-                       i, record[1903:1896], beat_mask, record[15:0]));
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        set_convert(32'hC000_0000);
+      foreach (records[i]) begin
+        record = records[i][1903:0];
+        converting = record[1879];
+        if (converting != pass)
+          continue;
+        sector_mode = record[1892];
+        decoded = LineCodes::decode(record[1295:656], sector_mode);
+        PartitionChecker::predict_rmw(decoded, sector_mode, converting, record[1807:1296], record[1871:1808],
+                                      new_line, beat_mask);
+        if (decoded.status !== record[1889:1888] || decoded.mismatch !== record[1876] ||
+            (decoded.status != STATUS_CLEAN) !== record[1877] ||
+            (decoded.other_code && !decoded.mismatch) !== record[1878] ||
+            (decoded.status != STATUS_CLEAN && decoded.position !== record[1887:1880]) ||
+            (sector_mode && decoded.sector_bad !== record[1875:1872]))
+          fail($sformatf("merge vector %0d (class %h) old line decodes to status %b position %0d in step %0d, the model says %b position %0d",
+                         i, record[1903:1896], decoded.status, decoded.position, decoded.step, record[1889:1888],
+                         record[1887:1880]));
+        if (beat_mask !== record[15:0] || merge_beats('0, new_line, beat_mask) !== record[655:16])
+          fail($sformatf("merge vector %0d (class %h) differs from the bench model, beat mask %h, the model says %h",
+                         i, record[1903:1896], beat_mask, record[15:0]));
 
-      // Send the same write over the stored old line
-      addr = line_address(sector_mode, 1300 + i);
-      part.store(addr, record[1295:656]);
-      void'(part.push_write(addr, record[1807:1296], record[1871:1808]));
-      void'(part.push_read(addr));
-      count++;
+        // Send the same write over the stored old line
+        addr = line_address(sector_mode, first_line + i);
+        part.store(addr, record[1295:656]);
+        void'(part.push_write(addr, record[1807:1296], record[1871:1808]));
+        void'(part.push_read(addr));
+        count++;
+      end
+      drain();
     end
+    set_convert(32'h0);
     if (count == 0)
       fail("no merge vectors in tests/cases/merge_vectors.hex");
     $display("errors: %0d merge vectors checked", count);
-    drain();
   endtask
 
   task automatic test_errors();
@@ -627,10 +695,17 @@ module ecc_part_tb;
     line_t pattern;
     int first;
     int second;
+    int vector_count;
+
+    $display("errors: poison values against the tabulated ones");
+    if (times_a_power(POISON_FULL, 8) !== POISON_FULL_Q)
+      fail($sformatf("full-line poison in Q is %h", times_a_power(POISON_FULL, 8)));
+    if (sector_poison_syndrome() !== POISON_SECTOR_CHECKS)
+      fail($sformatf("sector poison checks are %h", sector_poison_syndrome()));
 
     set_mode(1, 1);
-    check_code_vectors();
-    check_merge_vectors();
+    check_code_vectors(vector_count);
+    check_merge_vectors(1000 + vector_count);
 
     $display("errors: every single-device error in full-line mode");
     for (int device = 0; device < 10; device++)
@@ -759,18 +834,18 @@ module ecc_part_tb;
     update = random_data();
     mask = 64'h0000_0000_0000_FFFF;
     lone_write(line_address(9, 0), update, mask, 1, "converting write of sector 0");
-    original[0] = merge_bytes(original[0], update, mask);
+    original[0] = LineCodes::merge(original[0], update, mask);
     expect_read(line_address(9, 0), STATUS_CLEAN, 1'b1, original[0], "sector 0 written over a full-line line", -1, request);
     mask = 64'h0000_0000_0000_00F0;
     lone_write(line_address(9, 1), update, mask, 1, "converting write of four bytes");
-    original[1] = merge_bytes(original[1], update, mask);
+    original[1] = LineCodes::merge(original[1], update, mask);
     expect_read(line_address(9, 1), STATUS_CLEAN, 1'b1, original[1], "four bytes written over a full-line line", -1, request);
     mask = 64'hFFFF_0000_FFFF_0000;
     lone_write(line_address(9, 2), update, mask, 1, "converting write over a bad device");
-    original[2] = merge_bytes(original[2], update, mask);
+    original[2] = LineCodes::merge(original[2], update, mask);
     expect_read(line_address(9, 2), STATUS_CLEAN, 1'b1, original[2], "sectors 1 and 3 written over a bad device", -1, request);
     lone_write(line_address(9, 3), update, '1, 0, "converting full write");
-    lone_write(line_address(9, 3), random_data(), '0, 0, "converting empty write");
+    lone_write(line_address(9, 3), random_data(), '0, 1, "converting empty write, an RMW that keeps the data");
     expect_read(line_address(9, 3), STATUS_CLEAN, 1'b1, update, "full write while converting", -1, request);
 
     $display("mode: PART_CONVERT for another region leaves sector writes without a read");
@@ -780,13 +855,13 @@ module ecc_part_tb;
     write_and_settle(addr, original[3]);
     mask = 64'hFFFF_0000_0000_0000;
     lone_write(addr, update, mask, 0, "sector write outside the converting region");
-    expect_read(addr, STATUS_CLEAN, 1'b1, merge_bytes(original[3], update, mask), "sector write outside the region", -1, request);
+    expect_read(addr, STATUS_CLEAN, 1'b1, LineCodes::merge(original[3], update, mask), "sector write outside the region", -1, request);
 
     $display("mode: PART_CONVERT cleared, sector writes go without a read again");
     set_convert(32'h0);
     mask = 64'h0000_FFFF_0000_0000;
     lone_write(line_address(9, 0), update, mask, 0, "sector write after the conversion");
-    expect_read(line_address(9, 0), STATUS_CLEAN, 1'b1, merge_bytes(original[0], update, mask), "converted line", -1, request);
+    expect_read(line_address(9, 0), STATUS_CLEAN, 1'b1, LineCodes::merge(original[0], update, mask), "converted line", -1, request);
 
     $display("mode: sector mode restored after a core reset, with PART_CONVERT for all regions");
     set_mode(12, 1);
@@ -804,14 +879,14 @@ module ecc_part_tb;
     original[0] = update;
     mask = 64'h0000_0000_0000_000F;
     lone_write(line_address(12, 1), update, mask, 1, "sub-line write while the region is swept to full-line");
-    original[1] = merge_bytes(original[1], update, mask);
+    original[1] = LineCodes::merge(original[1], update, mask);
     set_convert(32'hC000_0000);
     set_mode(12, 1);
     update = random_data();
     for (int i = 0; i < 3; i++) begin
       mask = 64'hFFFF << (16 * i);
       lone_write(line_address(12, i), update, mask, 1, $sformatf("converting write to line %0d after the reset", i));
-      original[i] = merge_bytes(original[i], update, mask);
+      original[i] = LineCodes::merge(original[i], update, mask);
       expect_read(line_address(12, i), STATUS_CLEAN, 1'b1, original[i], $sformatf("line %0d after the reset", i), -1, request);
     end
     expect_read(line_address(12, 3), STATUS_CLEAN, 1'b1, original[3], "untouched sector line after the reset", -1, request);
@@ -819,7 +894,7 @@ module ecc_part_tb;
     set_convert(32'h0);
     mask = 64'hFFFF_0000_0000_0000;
     lone_write(line_address(12, 0), update, mask, 0, "sector write after the restore");
-    expect_read(line_address(12, 0), STATUS_CLEAN, 1'b1, merge_bytes(original[0], update, mask), "restored line", -1, request);
+    expect_read(line_address(12, 0), STATUS_CLEAN, 1'b1, LineCodes::merge(original[0], update, mask), "restored line", -1, request);
   endtask
 
   // Correct lines that only the other code can
@@ -847,10 +922,10 @@ module ecc_part_tb;
     update = random_data();
     mask = 64'h0300_0000_0000_0000;
     lone_write(line_address(14, 0), update, mask, 1, "sub-line write over a corrected sector line");
-    expect_read(line_address(14, 0), STATUS_CLEAN, 1'b0, merge_bytes(original[0], update, mask), "merged in full-line code", -1, request);
+    expect_read(line_address(14, 0), STATUS_CLEAN, 1'b0, LineCodes::merge(original[0], update, mask), "merged in full-line code", -1, request);
     mask = 64'h0000_0000_00F0_0000;
     lone_write(line_address(14, 2), update, mask, 1, "sub-line write before any read");
-    expect_read(line_address(14, 2), STATUS_CLEAN, 1'b0, merge_bytes(original[2], update, mask), "merged without a read first", -1, request);
+    expect_read(line_address(14, 2), STATUS_CLEAN, 1'b0, LineCodes::merge(original[2], update, mask), "merged without a read first", -1, request);
 
     $display("mode: full-line lines with one bad device, read and merged after a change to sector mode");
     for (int i = 0; i < 2; i++) begin
@@ -865,7 +940,482 @@ module ecc_part_tb;
     expect_read(line_address(15, 1), STATUS_CORRECTED, 1'b0, original[1], "bad Q device", 9, request);
     mask = 64'h0000_0000_0000_0700;
     lone_write(line_address(15, 0), update, mask, 1, "sub-line write over a corrected full line");
-    expect_read(line_address(15, 0), STATUS_CLEAN, 1'b1, merge_bytes(original[0], update, mask), "merged in sector code", -1, request);
+    expect_read(line_address(15, 0), STATUS_CLEAN, 1'b1, LineCodes::merge(original[0], update, mask), "merged in sector code", -1, request);
+  endtask
+
+  // Data with one byte set
+  function automatic data_t byte_data(int index, logic [7:0] value);
+    data_t data;
+    data = '0;
+    data[8*index +: 8] = value;
+    return data;
+  endfunction
+
+  function automatic mask_t byte_mask(int index);
+    return mask_t'(1) << index;
+  endfunction
+
+  // Read a line alone and hold the bench model to the decode step, status, code and position that
+  // the case was written for, and to its data unless the case leaves that to the model
+  task automatic expect_decode(bit [33:0] addr, int step, logic [1:0] status, logic code, int position,
+                               data_t data, bit check_data, string label, output BenchRequest request);
+    request = part.push_read(addr);
+    drain();
+    if (request.decoded.step != step || request.decoded.status !== status || request.decoded.code !== code ||
+        position >= 0 && request.decoded.position !== 7'(position) || check_data && request.decoded.data !== data)
+      fail($sformatf("%s: the bench model gives step %0d status %b code %b position %0d%s, the case step %0d status %b code %b position %0d",
+                     label, request.decoded.step, request.decoded.status, request.decoded.code,
+                     request.decoded.position, check_data && request.decoded.data !== data ? " and other data" : "",
+                     step, status, code, position));
+    else if (code)
+      $display("%s: step %0d, status %b in the sector code", label, step, status);
+    else
+      $display("%s: step %0d, status %b in the full-line code", label, step, status);
+  endtask
+
+  // Send one write that must be an RMW, and hold the bench model's decode step, beats and line to
+  // the case. The checker then holds the DFI write to the same line.
+  task automatic expect_rmw(bit [33:0] addr, data_t wdata, mask_t wmask, int step, line_t line,
+                            logic [15:0] beats, string label, output BenchRequest request);
+    int reads_before;
+    int writes_before;
+    reads_before = part.dfi_reads;
+    writes_before = part.dfi_writes;
+    request = part.push_write(addr, wdata, wmask);
+    drain();
+    if (request.kind != KIND_RMW || part.dfi_reads - reads_before != 1 || part.dfi_writes - writes_before != 1)
+      fail($sformatf("%s: %0d DFI reads and %0d writes, expected one RMW", label, part.dfi_reads - reads_before,
+                     part.dfi_writes - writes_before));
+    else if (request.decoded.step != step || request.beat_mask !== beats ||
+             merge_beats('0, request.new_line, beats) !== merge_beats('0, line, beats))
+      fail($sformatf("%s: the bench model writes beats %h after step %0d, the case beats %h after step %0d%s",
+                     label, ~request.beat_mask, request.decoded.step, ~beats, step,
+                     request.beat_mask === beats ? " with another line" : ""));
+    else
+      $display("%s: RMW after step %0d wrote beats %h", label, step, ~beats);
+  endtask
+
+  // One-bit errors on sparse lines of a region whose mode never changed
+  task automatic sparse_line_cases();
+    bit [33:0] addr;
+    data_t data [4];
+    data_t update;
+    mask_t mask;
+    logic [7:0] value;
+    BenchRequest request;
+
+    $display("mode: sparse full-line lines, bytes 16s and 16s+1 equal, byte 16s+1 cleared by an error");
+    for (int sector = 0; sector < 4; sector++) begin
+      addr = line_address(16, sector);
+      value = sector == 0 ? 8'h01 : 8'($urandom_range(255, 1));
+      data[sector] = byte_data(16 * sector, value) | byte_data(16 * sector + 1, value);
+      write_and_settle(addr, data[sector]);
+      part.corrupt(addr, byte_error(16 * sector + 1, value));
+      expect_decode(addr, 3, STATUS_CORRECTED, 1'b0, 0, data[sector], 1'b1,
+                    $sformatf("mode: sparse full-line line, sector %0d", sector), request);
+    end
+    update = random_data();
+    mask = byte_mask(5);
+    expect_rmw(line_address(16, 0), update, mask, 3, LineCodes::encode(LineCodes::merge(data[0], update, mask), 1'b0), '0,
+               "mode: sparse full-line line merged after its correction", request);
+    expect_decode(line_address(16, 0), 1, STATUS_CLEAN, 1'b0, -1, LineCodes::merge(data[0], update, mask), 1'b1,
+                  "mode: sparse full-line line after the merge", request);
+
+    $display("mode: sparse sector lines, one byte 16s, byte 16s+1 set by an error");
+    set_mode(17, 1);
+    for (int sector = 0; sector < 4; sector++) begin
+      addr = line_address(17, sector);
+      value = sector == 0 ? 8'h01 : 8'($urandom_range(255, 1));
+      data[sector] = byte_data(16 * sector, value);
+      write_and_settle(addr, data[sector]);
+      part.corrupt(addr, byte_error(16 * sector + 1, value));
+      expect_decode(addr, 3, STATUS_CORRECTED, 1'b1, 16 * sector + 1, data[sector], 1'b1,
+                    $sformatf("mode: sparse sector line, sector %0d", sector), request);
+    end
+    mask = byte_mask(36);
+    expect_rmw(line_address(17, 2), update, mask, 3, LineCodes::encode(LineCodes::merge(data[2], update, mask), 1'b1),
+               sector_beat_mask(4'b0100), "mode: sparse sector line merged after its correction", request);
+    expect_decode(line_address(17, 2), 1, STATUS_CLEAN, 1'b1, -1, LineCodes::merge(data[2], update, mask), 1'b1,
+                  "mode: sparse sector line after the merge", request);
+  endtask
+
+  // Poison of each code read in its own code, where the other code could clean or correct it
+  task automatic poison_cases(output data_t poisoned_data);
+    bit [33:0] addr;
+    data_t data;
+    data_t update;
+    mask_t mask;
+    line_t line;
+    BenchRequest request;
+
+    // Devices 2 and 5 corrupt bytes 4 and 11, which the mask covers with zeros
+    $display("mode: full-line poison over bytes 2 and 5 only");
+    addr = line_address(20, 0);
+    write_and_settle(addr, '0);
+    part.corrupt(addr, device_error(2, 64'h10) ^ device_error(5, 64'h300));
+    data = byte_data(2, 8'h57) | byte_data(5, 8'h0E);
+    mask = byte_mask(2) | byte_mask(4) | byte_mask(5) | byte_mask(11);
+    line = LineCodes::full_poisoned(data);
+    if (get_symbol(line, 8) !== 64'hA5A5_A5A5_A5A5_ABF2 || get_symbol(line, 9) !== 64'hA5A5_A5A5_A5A5_9339)
+      fail($sformatf("full-line poison over bytes 2 and 5 gives checks %h and %h", get_symbol(line, 8), get_symbol(line, 9)));
+    expect_rmw(addr, data, mask, 5, line, '0, "mode: sparse line poisoned by an RMW", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b0, 127, data, 1'b1, "mode: sparse full-line poison read", request);
+    update = random_data();
+    mask = byte_mask(40);
+    expect_rmw(addr, update, mask, 5, LineCodes::full_poisoned(LineCodes::merge(data, update, mask)), '0,
+               "mode: sparse full-line poison merged again", request);
+    lone_write(addr, update, '1, 0, "full write over full-line poison");
+    expect_decode(addr, 1, STATUS_CLEAN, 1'b0, -1, update, 1'b1, "mode: full-line poison rewritten", request);
+
+    $display("mode: sector poison over bytes 0 and 6 of sector 0");
+    set_mode(24, 1);
+    addr = line_address(24, 0);
+    write_and_settle(addr, '0);
+    part.corrupt(addr, byte_error(0, 8'h3C) ^ byte_error(6, 8'h81));
+    data = byte_data(0, 8'h01) | byte_data(6, 8'h2B);
+    mask = byte_mask(0) | byte_mask(6);
+    expect_rmw(addr, data, mask, 5, LineCodes::sector_poisoned(data, 4'b0001), sector_beat_mask(4'b0001),
+               "mode: sector 0 poisoned by an RMW", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, data, 1'b1, "mode: sector poison read", request);
+    if (request.decoded.sector_bad !== 4'b0001 || !request.decoded.poisoned)
+      fail($sformatf("sector poison: the bench model gives bad sectors %b", request.decoded.sector_bad));
+    mask = byte_mask(20);
+    data = LineCodes::merge(data, update, mask);
+    expect_rmw(addr, update, mask, 5, LineCodes::encode(data, 1'b1), sector_beat_mask(4'b0010),
+               "mode: sector 1 merged beside the poisoned sector", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, data, 1'b1, "mode: sector poison read after a merge elsewhere", request);
+    poisoned_data = data;
+  endtask
+
+  // Lines still in full-line code in a region being converted to sector mode
+  task automatic converting_cases();
+    bit [33:0] addr;
+    data_t data;
+    data_t merged;
+    data_t update;
+    mask_t mask;
+    BenchRequest request;
+
+    $display("mode: full-line line with bytes 0 and 1 set, bit 3 of byte 20 flipped while converting");
+    data = byte_data(0, 8'h5A) | byte_data(1, 8'h5A);
+    write_and_settle(line_address(19, 0), data);
+    write_and_settle(line_address(19, 1), data);
+    set_convert(32'h8000_0000 | 32'd19);
+    set_mode(19, 1);
+    part.corrupt(line_address(19, 0), byte_error(20, 8'h08));
+    part.corrupt(line_address(19, 1), byte_error(20, 8'h08));
+    expect_decode(line_address(19, 0), 4, STATUS_CORRECTED, 1'b0, 2, data, 1'b1, "mode: full-line line read while converting", request);
+    update = random_data();
+    mask = 64'h0000_000F_0000_0000;
+    merged = LineCodes::merge(data, update, mask);
+    expect_rmw(line_address(19, 0), update, mask, 4, LineCodes::encode(merged, 1'b1), '0,
+               "mode: write to sector 2 converts the whole line", request);
+    expect_decode(line_address(19, 0), 1, STATUS_CLEAN, 1'b1, -1, merged, 1'b1, "mode: converted line", request);
+    set_convert(32'h0);
+    mask = 64'h0000_0007_0000_0000;
+    merged = LineCodes::merge(data, update, mask);
+    expect_rmw(line_address(19, 1), update, mask, 4, LineCodes::encode(merged, 1'b1), '0,
+               "mode: merge corrected in the other code without PART_CONVERT", request);
+    expect_decode(line_address(19, 1), 1, STATUS_CLEAN, 1'b1, -1, merged, 1'b1, "mode: line rewritten in sector code", request);
+
+    // Devices 3 and 6 corrupt bytes 7 and 28, which the mask covers with zeros
+    $display("mode: full-line poison over zero data, then the region converted to sector mode");
+    addr = line_address(21, 0);
+    write_and_settle(addr, '0);
+    part.corrupt(addr, device_error(3, 64'h0C00) ^ device_error(6, 64'h21_0000));
+    expect_rmw(addr, '0, byte_mask(7) | byte_mask(28), 5, LineCodes::full_poisoned('0), '0,
+               "mode: zero line poisoned by an RMW", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b0, 127, '0, 1'b1, "mode: poisoned zero line read in full-line mode", request);
+    set_convert(32'h8000_0000 | 32'd21);
+    set_mode(21, 1);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, '0, 1'b0, "mode: poisoned zero line read in sector mode", request);
+
+    $display("mode: write of byte 20 over the poisoned zero line, step 5 while converting");
+    mask = byte_mask(20);
+    merged = LineCodes::merge(request.decoded.data, update, mask);
+    expect_rmw(addr, update, mask, 5, LineCodes::sector_poisoned(merged, 4'hF), '0,
+               "mode: step 5 RMW in the converting region", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, merged, 1'b1, "mode: every sector poisoned", request);
+    if (request.decoded.sector_bad !== 4'hF || !request.decoded.poisoned)
+      fail($sformatf("step 5 while converting: the bench model gives bad sectors %b", request.decoded.sector_bad));
+    update = random_data();
+    mask = 64'h0000_0000_0000_FFFF;
+    merged = LineCodes::merge(merged, update, mask);
+    expect_rmw(addr, update, mask, 5, LineCodes::sector_poisoned(merged, 4'b1110), '0,
+               "mode: sector 0 written while converting", request);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, merged, 1'b1, "mode: sector 0 rewritten, three sectors poisoned", request);
+    if (request.decoded.sector_bad !== 4'b1110)
+      fail($sformatf("after sector 0 the bench model gives bad sectors %b", request.decoded.sector_bad));
+    set_convert(32'h0);
+    mask = 64'h0000_0000_FFFF_0000;
+    lone_write(addr, update, mask, 0, "sector 1 written without a read");
+    merged = LineCodes::merge(merged, update, mask);
+    expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b1, 127, merged, 1'b1, "mode: sector 1 rewritten, two sectors poisoned", request);
+    if (request.decoded.sector_bad !== 4'b1100)
+      fail($sformatf("after sector 1 the bench model gives bad sectors %b", request.decoded.sector_bad));
+    mask = 64'hFFFF_FFFF_0000_0000;
+    lone_write(addr, update, mask, 0, "sectors 2 and 3 written without a read");
+    merged = LineCodes::merge(merged, update, mask);
+    expect_decode(addr, 1, STATUS_CLEAN, 1'b1, -1, merged, 1'b1, "mode: every sector rewritten", request);
+
+    // Sector 0 holds two bad bytes, sector 2 one
+    $display("mode: sector line with a bad sector, written while converting and while not");
+    set_mode(22, 1);
+    set_mode(23, 1);
+    data = random_data();
+    for (int region = 22; region <= 23; region++) begin
+      write_and_settle(line_address(region, 0), data);
+      part.corrupt(line_address(region, 0), byte_error(3, 8'h11) ^ byte_error(9, 8'h60) ^ byte_error(37, 8'h05));
+    end
+    set_convert(32'h8000_0000 | 32'd22);
+    update = random_data();
+    mask = 64'h0100_0000_FFFF_0000;
+    merged = LineCodes::merge(data ^ byte_data(3, 8'h11) ^ byte_data(9, 8'h60), update, mask);
+    expect_rmw(line_address(22, 0), update, mask, 5, LineCodes::sector_poisoned(merged, 4'b1101), '0,
+               "mode: converting, every sector not fully covered poisoned", request);
+    expect_rmw(line_address(23, 0), update, mask, 5, LineCodes::encode(merged, 1'b1), sector_beat_mask(4'b1010),
+               "mode: not converting, touched sectors only", request);
+    set_convert(32'h0);
+    expect_decode(line_address(22, 0), 5, STATUS_UNCORRECTABLE, 1'b1, 127, merged, 1'b1,
+                  "mode: line written while converting", request);
+    if (request.decoded.sector_bad !== 4'b1101)
+      fail($sformatf("the line written while converting has bad sectors %b in the bench model", request.decoded.sector_bad));
+    expect_decode(line_address(23, 0), 5, STATUS_UNCORRECTABLE, 1'b1, 127, merged, 1'b1,
+                  "mode: line written in touched sectors", request);
+    if (request.decoded.sector_bad !== 4'b0001)
+      fail($sformatf("the line written in touched sectors has bad sectors %b in the bench model", request.decoded.sector_bad));
+  endtask
+
+  // Zero-mask sweeps that convert a region, with other traffic to the region meanwhile
+  task automatic sweep_cases();
+    bit [33:0] addr [8];
+    data_t data [8];
+    data_t update;
+    mask_t mask;
+    BenchRequest sweep [$];
+    BenchRequest request;
+    int steps [$];
+    int reads_before;
+
+    $display("mode: zero-mask sweep of a full-line region with clean, poisoned and bad lines");
+    for (int i = 0; i < 8; i++) begin
+      addr[i] = line_address(25, i);
+      data[i] = random_data();
+    end
+    data[1] = '0;
+    data[2] = '0;
+    data[5] = byte_data(7, 8'h42);
+    data[6] = line_data(part.memory_line(addr[6]));
+    foreach (addr[i])
+      if (i != 1 && i != 6)
+        void'(part.push_write(addr[i], data[i], '1));
+    drain();
+    part.store(addr[1], '0);
+    part.corrupt(addr[2], device_error(3, 64'h0C00) ^ device_error(6, 64'h21_0000));
+    expect_rmw(addr[2], '0, byte_mask(7) | byte_mask(28), 5, LineCodes::full_poisoned('0), '0,
+               "mode: sweep line 2 poisoned", request);
+    part.corrupt(addr[3], device_error(4, {$urandom(), $urandom() | 32'h1}));
+    part.corrupt(addr[4], device_error(1, 64'h9) ^ device_error(6, 64'h3_0000));
+    part.corrupt(addr[7], device_error(8, 64'h1 << 17));
+
+    // Convert the region with other requests to its lines among the zero-mask writes, and note
+    // the decode step that each zero-mask write must end in
+    set_convert(32'h8000_0000 | 32'd25);
+    set_mode(25, 1);
+    reads_before = part.dfi_reads;
+    update = random_data();
+    sweep.push_back(part.push_write(addr[0], random_data(), '0));
+    steps.push_back(2);
+    void'(part.push_read(addr[0]));
+    for (int i = 1; i < 8; i++) begin
+      sweep.push_back(part.push_write(addr[i], random_data(), '0));
+      steps.push_back(i == 2 || i == 4 ? 5 : i == 3 || i == 7 ? 4 : 2);
+    end
+    void'(part.push_write(addr[5], update, 64'h0000_0000_0000_0F00));
+    void'(part.push_write(addr[6], update, 64'h0000_0000_FFFF_0000));
+    sweep.push_back(part.push_write(addr[7], random_data(), '0));
+    steps.push_back(1);
+    data[5] = LineCodes::merge(data[5], update, 64'h0000_0000_0000_0F00);
+    data[6] = LineCodes::merge(data[6], update, 64'h0000_0000_FFFF_0000);
+
+    // Clear PART_CONVERT as soon as the port has taken the last zero-mask write
+    while (part.send_queue.size() > 0)
+      tick();
+    set_convert(32'h0);
+    drain();
+    if (part.dfi_reads - reads_before != 12)
+      fail($sformatf("sweep: %0d DFI reads for 9 zero-mask writes, 2 sub-line writes and a read", part.dfi_reads - reads_before));
+    foreach (sweep[i])
+      if (sweep[i].kind != KIND_RMW || sweep[i].decoded.step != steps[i] || sweep[i].beat_mask !== '0 ||
+          sweep[i].decoded.step == 5 && sweep[i].new_line !== LineCodes::sector_poisoned(sweep[i].decoded.data, 4'hF))
+        fail($sformatf("sweep: zero-mask write %0d to line %h ends in step %0d with beat mask %h, the case step %0d",
+                       i, sweep[i].addr, sweep[i].decoded.step, sweep[i].beat_mask, steps[i]));
+    if (sweep[3].decoded.position !== 7'd4 || sweep[3].decoded.code !== 1'b0 ||
+        sweep[7].decoded.position !== 7'd8 || sweep[7].decoded.code !== 1'b0)
+      fail("sweep: the corrections in the other code are not reported as devices 4 and 8 in full-line code");
+    data[2] = sweep[2].decoded.data;
+    data[4] = sweep[4].decoded.data;
+    foreach (addr[i]) begin
+      if (i == 2 || i == 4) begin
+        expect_decode(addr[i], 5, STATUS_UNCORRECTABLE, 1'b1, 127, data[i], 1'b1,
+                      $sformatf("mode: sweep line %0d keeps its poison and data", i), request);
+        if (request.decoded.sector_bad !== 4'hF)
+          fail($sformatf("sweep: line %0d has bad sectors %b in the bench model", i, request.decoded.sector_bad));
+      end else begin
+        expect_decode(addr[i], 1, STATUS_CLEAN, 1'b1, -1, data[i], 1'b1,
+                      $sformatf("mode: sweep line %0d in sector code", i), request);
+      end
+    end
+    mask = 64'h0000_0000_FFFF_FFFF;
+    lone_write(addr[0], update, mask, 0, "sector write after the sweep");
+    lone_write(addr[2], update, mask, 0, "sector write over poison after the sweep");
+    expect_decode(addr[0], 1, STATUS_CLEAN, 1'b1, -1, LineCodes::merge(data[0], update, mask), 1'b1,
+                  "mode: sweep line 0 after a sector write", request);
+    expect_decode(addr[2], 5, STATUS_UNCORRECTABLE, 1'b1, 127, LineCodes::merge(data[2], update, mask), 1'b1,
+                  "mode: sweep line 2 after a sector write", request);
+    if (request.decoded.sector_bad !== 4'b1100)
+      fail($sformatf("sweep: line 2 has bad sectors %b after a sector write", request.decoded.sector_bad));
+
+    $display("mode: zero-mask sweep of a sector region back to full-line mode");
+    set_mode(26, 1);
+    for (int i = 0; i < 3; i++) begin
+      addr[i] = line_address(26, i);
+      data[i] = random_data();
+      write_and_settle(addr[i], data[i]);
+    end
+    part.corrupt(addr[1], byte_error(34, 8'h90) ^ byte_error(45, 8'h06));
+    mask = byte_mask(40);
+    data[1] = LineCodes::merge(data[1] ^ byte_data(34, 8'h90) ^ byte_data(45, 8'h06), update, mask);
+    expect_rmw(addr[1], update, mask, 5, LineCodes::sector_poisoned(data[1], 4'b0100), sector_beat_mask(4'b0100),
+               "mode: sector 2 of line 1 poisoned", request);
+    part.corrupt(addr[2], byte_error(50, 8'h77));
+    set_convert(32'h8000_0000 | 32'd26);
+    set_mode(26, 0);
+    sweep.delete();
+    for (int i = 0; i < 3; i++)
+      sweep.push_back(part.push_write(addr[i], random_data(), '0));
+    while (part.send_queue.size() > 0)
+      tick();
+    set_convert(32'h0);
+    drain();
+    if (sweep[0].decoded.step != 2 || sweep[0].new_line !== LineCodes::encode(data[0], 1'b0) ||
+        sweep[1].decoded.step != 5 || sweep[1].new_line !== LineCodes::full_poisoned(data[1]) ||
+        sweep[2].decoded.step != 4 || sweep[2].decoded.position !== 7'd50 || sweep[2].new_line !== LineCodes::encode(data[2], 1'b0))
+      fail($sformatf("the sweep back to full-line mode ends in steps %0d, %0d and %0d in the bench model",
+                     sweep[0].decoded.step, sweep[1].decoded.step, sweep[2].decoded.step));
+    expect_decode(addr[0], 1, STATUS_CLEAN, 1'b0, -1, data[0], 1'b1, "mode: line 0 back in full-line code", request);
+    expect_decode(addr[1], 5, STATUS_UNCORRECTABLE, 1'b0, 127, data[1], 1'b1, "mode: line 1 keeps its poison in full-line code", request);
+    expect_decode(addr[2], 1, STATUS_CLEAN, 1'b0, -1, data[2], 1'b1, "mode: line 2 corrected and rewritten in full-line code", request);
+  endtask
+
+  // When PART_CONVERT applies, and where a zero mask is discarded
+  task automatic convert_order_cases();
+    bit [33:0] addr;
+    data_t data;
+    data_t update;
+    mask_t mask;
+    BenchRequest request;
+    int reads_before;
+    int writes_before;
+
+    $display("mode: a sector write accepted before PART_CONVERT is written stays a sector write");
+    set_mode(27, 1);
+    addr = line_address(27, 0);
+    data = random_data();
+    write_and_settle(addr, data);
+    update = random_data();
+    mask = 64'h0000_0000_FFFF_0000;
+    reads_before = part.dfi_reads;
+    request = part.push_write(addr, update, mask);
+    while (part.send_queue.size() > 0)
+      tick();
+    set_convert(32'h8000_0000 | 32'd27);
+    drain();
+    data = LineCodes::merge(data, update, mask);
+    if (request.kind != KIND_SECTOR || part.dfi_reads != reads_before)
+      fail("a sector write accepted before the PART_CONVERT write was sent read its line");
+    mask = 64'hFFFF_0000_0000_0000;
+    expect_rmw(addr, update, mask, 1, LineCodes::encode(LineCodes::merge(data, update, mask), 1'b1), '0,
+               "mode: the next sector write is an RMW", request);
+    data = LineCodes::merge(data, update, mask);
+
+    $display("mode: zero masks outside the converting region are discarded, inside they rewrite the line");
+    reads_before = part.dfi_reads;
+    writes_before = part.dfi_writes;
+    void'(part.push_write(line_address(16, 1), random_data(), '0));
+    void'(part.push_write(line_address(17, 1), random_data(), '0));
+    drain();
+    if (part.dfi_reads != reads_before || part.dfi_writes != writes_before)
+      fail("a zero-mask write outside the converting region reached the DFI");
+    part.corrupt(addr, byte_error(71, 8'h40));
+    expect_rmw(addr, random_data(), '0, 3, LineCodes::encode(data, 1'b1), '0, "mode: zero mask rewrites a sector line", request);
+    set_convert(32'h8000_0000 | 32'd20);
+    data = random_data();
+    write_and_settle(line_address(20, 1), data);
+    part.corrupt(line_address(20, 1), device_error(9, 64'h4000));
+    expect_rmw(line_address(20, 1), random_data(), '0, 3, LineCodes::encode(data, 1'b0), '0,
+               "mode: zero mask rewrites a full-line line", request);
+
+    $display("mode: a zero-mask write between other requests to one line in a converting region");
+    void'(part.push_write(line_address(20, 1), update, 64'h0000_00FF_0000_0000));
+    void'(part.push_write(line_address(20, 1), random_data(), '0));
+    void'(part.push_read(line_address(20, 1)));
+    void'(part.push_write(line_address(20, 1), update, '1));
+    request = part.push_write(line_address(20, 1), random_data(), '0);
+    void'(part.push_read(line_address(20, 1)));
+    drain();
+    if (request.kind != KIND_RMW || request.decoded.step != 1 || request.decoded.data !== update)
+      fail("the last zero-mask write did not see the full write before it");
+    set_convert(32'h0);
+  endtask
+
+  // Lines left in sector code by a core reset
+  task automatic reset_code_cases(data_t poisoned_data);
+    data_t data;
+    data_t update;
+    mask_t mask;
+    BenchRequest request;
+    int bit_index [4];
+
+    $display("mode: sector lines holding byte 0, one bit of device 0 flipped after a core reset");
+    set_mode(18, 1);
+    data = byte_data(0, 8'h01);
+    for (int line = 0; line < 4; line++)
+      write_and_settle(line_address(18, line), data);
+    reset_core();
+    wait_ready();
+    bit_index = '{3, 0, 5, 7};
+    for (int line = 0; line < 4; line++) begin
+      part.corrupt(line_address(18, line), byte_error(16 * line + 1, 8'h1 << bit_index[line]));
+      expect_decode(line_address(18, line), 4, STATUS_CORRECTED, 1'b1, 16 * line + 1, data, 1'b1,
+                    $sformatf("mode: sector line after the reset, byte %0d", 16 * line + 1), request);
+    end
+    update = random_data();
+    mask = byte_mask(30);
+    expect_rmw(line_address(18, 1), update, mask, 4, LineCodes::encode(LineCodes::merge(data, update, mask), 1'b0), '0,
+               "mode: sector line merged in full-line code", request);
+    expect_decode(line_address(18, 1), 1, STATUS_CLEAN, 1'b0, -1, LineCodes::merge(data, update, mask), 1'b1,
+                  "mode: sector line after the merge", request);
+
+    $display("mode: sector poison read in full-line mode after the core reset");
+    expect_decode(line_address(24, 0), 5, STATUS_UNCORRECTABLE, 1'b0, 127, poisoned_data, 1'b1,
+                  "mode: sector poison in full-line mode", request);
+    mask = byte_mask(50);
+    expect_rmw(line_address(24, 0), update, mask, 5, LineCodes::full_poisoned(LineCodes::merge(poisoned_data, update, mask)),
+               '0, "mode: sector poison merged in full-line code becomes full-line poison", request);
+    expect_decode(line_address(24, 0), 5, STATUS_UNCORRECTABLE, 1'b0, 127, LineCodes::merge(poisoned_data, update, mask),
+                  1'b1, "mode: full-line poison after the merge", request);
+  endtask
+
+  // Sparse lines, poison and conversion under the decode order
+  task automatic decode_order_cases();
+    data_t poisoned_data;
+    sparse_line_cases();
+    poison_cases(poisoned_data);
+    converting_cases();
+    sweep_cases();
+    convert_order_cases();
+    reset_code_cases(poisoned_data);
   endtask
 
   // Read and merge lines left in the old code
@@ -965,6 +1515,7 @@ module ecc_part_tb;
 
     convert_cases();
     other_code_cases();
+    decode_order_cases();
 
     $display("mode: traffic across regions of both modes");
     set_mode(0, 1);
@@ -973,18 +1524,31 @@ module ecc_part_tb;
     drain();
   endtask
 
-  // Hold dfi_cmd_ready low from an RMW's read until long after its merged line is ready
-  task automatic park_merge(bit [33:0] addr, data_t data, mask_t mask);
+  // Fail a step in which no merged line parked
+  task automatic expect_parks(int parks_before, string label);
+    if (part.parks == parks_before)
+      fail($sformatf("%s: nothing parked", label));
+    else
+      $display("%s: %s, %0d parked", test_name, label, part.parks - parks_before);
+  endtask
+
+  // Park a merged line. A read of another line is presented and held with ready low before the
+  // merged line is ready, so the gearbox has no room for the merged write.
+  task automatic park_merge(bit [33:0] addr, data_t data, mask_t mask, bit [33:0] blocker);
     BenchRequest request;
+    int parks_before;
+    parks_before = part.parks;
     request = part.push_write(addr, data, mask);
     while (request.read_cycle < 0)
       tick();
     part.ready_force_low = 1;
+    void'(part.push_read(blocker));
     while (request.first_half_cycle < 0)
       tick();
     tick(60);
     part.ready_force_low = 0;
     drain();
+    expect_parks(parks_before, $sformatf("merged line of %h behind the read of %h", addr, blocker));
   endtask
 
   task automatic deferred_merge_cases();
@@ -1000,7 +1564,7 @@ module ecc_part_tb;
     part.corrupt(addr, byte_error(2, 8'h44) ^ byte_error(9, 8'h18));
     stored = part.memory[addr];
     update = random_data();
-    park_merge(addr, update, 64'h0000_0000_000F_0000);
+    park_merge(addr, update, 64'h0000_0000_000F_0000, line_address(4, 1));
     if (part.memory[addr][159:0] !== stored[159:0])
       fail("the parked merge rewrote beats of sector 0");
     expect_read(addr, STATUS_UNCORRECTABLE, 1'b1, '0, "sector 0 after the parked merge", -1, request);
@@ -1011,7 +1575,7 @@ module ecc_part_tb;
     addr = line_address(0, 400);
     write_and_settle(addr, random_data());
     part.corrupt(addr, device_error(1, 64'h30) ^ device_error(7, 64'h5));
-    park_merge(addr, update, 64'h0000_0000_00FF_0000);
+    park_merge(addr, update, 64'h0000_0000_00FF_0000, line_address(0, 401));
     expect_read(addr, STATUS_UNCORRECTABLE, 1'b0, '0, "poison after the parked merge", -1, request);
     if (request.decoded.raw[128 +: 64] !== update[128 +: 64])
       fail("the poisoned line does not hold the new bytes in the bench model");
@@ -1019,6 +1583,7 @@ module ecc_part_tb;
 
   // Park merged lines while dfi_cmd_ready is low
   task automatic test_backpressure();
+    int parks_before;
     $display("backpressure: back-to-back reads and back-to-back writes with ready high");
     for (int i = 0; i < 40; i++)
       void'(part.push_read(line_address(0, i)));
@@ -1028,6 +1593,7 @@ module ecc_part_tb;
 
     $display("backpressure: sixteen sub-line writes in flight, then ready low for 300 cycles");
     set_mode(1, 1);
+    parks_before = part.parks;
     for (int i = 0; i < 24; i++)
       void'(part.push_write(line_address(i % 2, 200 + i), random_data(), random_partial_mask()));
     while (part.rmw_in_flight < 16 && part.send_queue.size() > 0)
@@ -1037,6 +1603,7 @@ module ecc_part_tb;
     tick(300);
     part.ready_force_low = 0;
     drain();
+    expect_parks(parks_before, "merged lines behind the first merged write");
 
     deferred_merge_cases();
 
@@ -1219,6 +1786,7 @@ module ecc_part_tb;
   task automatic test_hazards();
     bit [33:0] line_a;
     bit [33:0] line_b;
+    int parks_before;
     bit [33:0] spread_lines [8];
     set_mode(1, 1);
     for (int region = 0; region < 2; region++) begin
@@ -1259,15 +1827,18 @@ module ecc_part_tb;
       void'(part.push_read(line_a));
       drain();
 
-      $display("hazards: region %0d merged line parked with ready low, then read", region);
+      $display("hazards: region %0d merged line parked behind a read of another line, then read", region);
+      parks_before = part.parks;
       void'(part.push_write(line_a, random_data(), random_partial_mask()));
-      void'(part.push_read(line_a));
       while (part.rmw_in_flight == 0)
         tick();
       part.ready_force_low = 1;
+      void'(part.push_read(line_b));
+      void'(part.push_read(line_a));
       tick(120);
       part.ready_force_low = 0;
       drain();
+      expect_parks(parks_before, $sformatf("region %0d merged line", region));
     end
 
     counterexample_cases();

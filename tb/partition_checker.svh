@@ -6,6 +6,11 @@ import bench_code_pkg::*;
 
 typedef enum int {KIND_READ, KIND_FULL, KIND_SECTOR, KIND_DISCARD, KIND_RMW} kind_t;
 
+// Window after an RMW's first half in which its merged line is offered to the gearbox. The write
+// is due at cycle 6, and the window leaves two cycles either way for a pipeline step that moved.
+localparam int PARK_OFFER_FIRST = 4;
+localparam int PARK_OFFER_LAST = 8;
+
 class BenchRequest;
   int id;
   bit write;
@@ -18,6 +23,8 @@ class BenchRequest;
 
   kind_t kind;
   bit sector_mode;
+  bit converting;
+  bit parked;
   int accept_cycle;
   int read_cycle;
   int first_half_cycle;
@@ -31,6 +38,47 @@ class BenchRequest;
     not_before = 0;
     first_half_cycle = -1;
     read_cycle = -1;
+    converting = 0;
+    parked = 0;
+  endfunction
+endclass
+
+// Line codes behind class methods, so that Verilator builds each once rather than inlining
+// the package's unrolled loops at every call of a test step
+class LineCodes;
+  static function line_t encode(data_t data, bit sector_mode);
+    return encode_line(data, sector_mode);
+  endfunction
+
+  static function line_t full_poisoned(data_t data);
+    return poison_full(encode_full(data));
+  endfunction
+
+  static function line_t sector_poisoned(data_t data, logic [3:0] sectors);
+    line_t line;
+    line = encode_sector(data);
+    for (int sector = 0; sector < 4; sector++)
+      if (sectors[sector])
+        line = poison_sector(line, sector);
+    return line;
+  endfunction
+
+  static function data_t merge(data_t old_data, data_t new_data, mask_t mask);
+    return merge_bytes(old_data, new_data, mask);
+  endfunction
+
+  static function decode_t decode(line_t line, bit sector_mode);
+    return decode_line(line, sector_mode);
+  endfunction
+
+  // Tell whether a line is an encoding of its data in either code, with or without poison
+  static function bit known_encoding(data_t data, line_t line);
+    if (line === encode_full(data) || line === poison_full(encode_full(data)))
+      return 1;
+    for (int sectors = 0; sectors < 16; sectors++)
+      if (line === sector_poisoned(data, 4'(sectors)))
+        return 1;
+    return 0;
   endfunction
 endclass
 
@@ -112,6 +160,12 @@ class PartitionChecker;
   int write_second_edge;
   bit write_first_missing;
 
+  // Command held on the DFI port without being accepted
+  bit held_valid;
+  bit held_write;
+  bit [33:0] held_addr;
+  int held_since;
+
   // Handshake history
   int last_read_edge;
   int last_write_edge;
@@ -139,6 +193,7 @@ class PartitionChecker;
   int uncorrectable_seen;
   int mismatch_seen;
   int other_code_seen;
+  int parks;
 
   function new(string label);
     name = label;
@@ -188,6 +243,11 @@ class PartitionChecker;
     uncorrectable_seen = 0;
     mismatch_seen = 0;
     other_code_seen = 0;
+    parks = 0;
+    held_valid = 0;
+    held_write = 0;
+    held_addr = '0;
+    held_since = 0;
     foreach (mode_words[i])
       mode_words[i] = '0;
     part_convert = '0;
@@ -304,11 +364,13 @@ class PartitionChecker;
       logged.push_back(request);
   endfunction
 
-  // Predict an RMW's merge, poison and written beats
-  static function void predict_rmw(decode_t decoded, bit sector_mode, data_t wdata, mask_t wmask,
+  // Predict an RMW's merge, poison and written beats. In a converting region the whole line is
+  // written, and an old line that ends in step 5 poisons every sector not fully covered.
+  static function void predict_rmw(decode_t decoded, bit sector_mode, bit converting, data_t wdata, mask_t wmask,
                                    output line_t new_line, output logic [15:0] beat_mask);
     data_t merged;
     logic [3:0] touched;
+    logic [3:0] covered;
     merged = merge_bytes(decoded.data, wdata, wmask);
     new_line = encode_line(merged, sector_mode);
     if (!sector_mode) begin
@@ -319,10 +381,12 @@ class PartitionChecker;
     end
     for (int sector = 0; sector < 4; sector++) begin
       touched[sector] = wmask[16*sector +: 16] != '0;
-      if (touched[sector] && decoded.sector_bad[sector] && wmask[16*sector +: 16] != '1)
+      covered[sector] = wmask[16*sector +: 16] == '1;
+      if (decoded.status == STATUS_UNCORRECTABLE && !covered[sector] &&
+          (converting || touched[sector] && decoded.sector_bad[sector]))
         new_line = poison_sector(new_line, sector);
     end
-    beat_mask = sector_beat_mask(decoded.other_code ? 4'hF : touched);
+    beat_mask = sector_beat_mask(decoded.other_code || converting ? 4'hF : touched);
   endfunction
 
   // Classify an accepted request and predict its effect
@@ -332,6 +396,7 @@ class PartitionChecker;
 
     request.accept_cycle = cycle;
     request.sector_mode = line_sector_mode(request.addr);
+    request.converting = request.write && line_converts(request.addr);
     accepted++;
 
     if (!request.write) begin
@@ -353,13 +418,13 @@ class PartitionChecker;
         sector_aligned = 0;
     end
 
-    if (request.wmask == '0) begin
+    if (request.wmask == '0 && !request.converting) begin
       request.kind = KIND_DISCARD;
     end else if (request.wmask == '1) begin
       request.kind = KIND_FULL;
       request.new_line = encode_line(request.wdata, request.sector_mode);
       request.beat_mask = '0;
-    end else if (request.sector_mode && sector_aligned && !line_converts(request.addr)) begin
+    end else if (request.sector_mode && sector_aligned && !request.converting) begin
       request.kind = KIND_SECTOR;
       request.new_line = encode_sector(request.wdata);
       request.beat_mask = sector_beat_mask(touched);
@@ -367,7 +432,7 @@ class PartitionChecker;
       request.kind = KIND_RMW;
       request.old_line = expected_line(request.addr);
       request.decoded = decode_line(request.old_line ^ request.inject, request.sector_mode);
-      predict_rmw(request.decoded, request.sector_mode, request.wdata, request.wmask,
+      predict_rmw(request.decoded, request.sector_mode, request.converting, request.wdata, request.wmask,
                   request.new_line, request.beat_mask);
       if (request.decoded.status != STATUS_CLEAN)
         note_report(request);
@@ -501,6 +566,29 @@ class PartitionChecker;
     returns.push_back(entry);
   endfunction
 
+  // Count merged lines that must have parked. The gearbox holds one command, so a merged line
+  // that is ready while another command waits unaccepted on the port goes back to its slot. This
+  // is inferred from the ports, since no port shows the write-back itself.
+  function void watch_parks();
+    if (cmd_valid === 1'b1 && !cmd_ready) begin
+      if (!held_valid || held_write != cmd_write || held_addr != cmd_addr)
+        held_since = cycle;
+      held_valid = 1;
+      held_write = cmd_write;
+      held_addr = cmd_addr;
+    end else begin
+      held_valid = 0;
+    end
+    foreach (rmw_open[i])
+      if (!rmw_open[i].parked && rmw_open[i].first_half_cycle >= 0 &&
+          cycle == rmw_open[i].first_half_cycle + PARK_OFFER_LAST && held_valid &&
+          held_since <= rmw_open[i].first_half_cycle + PARK_OFFER_FIRST &&
+          !(held_write && held_addr == rmw_open[i].addr)) begin
+        rmw_open[i].parked = 1;
+        parks++;
+      end
+  endfunction
+
   // Check a read response
   function void check_response();
     BenchRequest request;
@@ -587,6 +675,7 @@ class PartitionChecker;
     if (!keep_returns)
       returns.delete();
     rmw_in_flight = 0;
+    held_valid = 0;
   endfunction
 
   function void handle_reset();
@@ -705,6 +794,7 @@ class PartitionChecker;
     note_first_half();
     check_write_data();
     check_command();
+    watch_parks();
     check_response();
     check_report();
     handle_reset();
@@ -736,6 +826,7 @@ class PartitionChecker;
              count_kind[KIND_DISCARD], count_kind[KIND_RMW], dfi_reads, dfi_writes);
     $display("%s: %0d responses (%0d corrected, %0d of them in the other code, %0d uncorrectable, %0d other mode), %0d reports, %0d errors",
              name, responses_seen, corrected_seen, other_code_seen, uncorrectable_seen, mismatch_seen, reports_seen, errors);
+    $display("%s: %0d merged lines parked behind a waiting command", name, parks);
   endfunction
 endclass
 

@@ -64,7 +64,7 @@ module check_generator
     end
   end
 
-  assign sector_check = join_check_bytes(check_bytes);
+  assign sector_check = join_check_bytes(check_bytes) ^ SECTOR_COSET_CHECKS;
 
   // Drive poison patterns from the package
   assign full_poison = FULL_POISON;

@@ -10,6 +10,9 @@ package ecc_code_pkg;
   localparam logic [63:0] E64 = 64'hA5A5_A5A5_A5A5_A5A5;
   localparam logic [7:0] E8 = 8'hA5;
 
+  // Sector code coset, the first 128 bits of the fraction of pi, byte 4s + c on check byte c of sector s
+  localparam logic [127:0] SECTOR_COSET = 128'h243F_6A88_85A3_08D3_1319_8A2E_0370_7344;
+
   // Multiply by alpha in GF(2^64)
   function automatic logic [63:0] full_times_alpha(input logic [63:0] value);
     full_times_alpha = {value[62:0], 1'b0} ^ (value[63] ? FULL_POLY : 64'h0);
@@ -122,6 +125,7 @@ package ecc_code_pkg;
   // Sector s owns check bits [32s +: 32], so one sector's poison is a 32-bit slice of SECTOR_POISON.
   localparam logic [127:0] FULL_POISON = make_full_poison();
   localparam logic [127:0] SECTOR_POISON = make_sector_poison();
+  localparam logic [127:0] SECTOR_COSET_CHECKS = join_check_bytes(SECTOR_COSET);
 
   // Extract data from a line in beat order
   // Scheduler byte 16s + 2d + h sits on device d, low nibble in beat 4s + 2h.

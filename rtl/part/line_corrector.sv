@@ -11,6 +11,8 @@ module line_corrector (
   input  logic [63:0]  sector_byte,
   input  logic [15:0]  sector_check_byte,
   input  logic [31:0]  sector_error,
+  input  logic         full_poison_match,
+  input  logic [3:0]   sector_poison_match,
   output logic [511:0] data_xor,
   output logic [1:0]   status,
   output logic         mismatch,
@@ -27,6 +29,11 @@ module line_corrector (
 
   logic all_sectors_zero;
   logic any_sector_bad;
+  logic own_zero;
+  logic own_bad;
+  logic other_zero;
+  logic other_bad;
+  logic poison;
   logic other_clean;
   logic other_fix;
   logic full_apply;
@@ -35,16 +42,23 @@ module line_corrector (
   logic [6:0] sector_position;
   logic [3:0] sector_fixed;
 
-  // Summarize the sectors
+  // Summarize both codes in terms of the region's code and the other one
   assign all_sectors_zero = &sector_zero;
   assign any_sector_bad = |sector_uncorrectable;
+  assign own_zero = mode ? all_sectors_zero : full_zero;
+  assign own_bad = mode ? any_sector_bad : full_uncorrectable;
+  assign other_zero = mode ? full_zero : all_sectors_zero;
+  assign other_bad = mode ? full_uncorrectable : any_sector_bad;
+
+  // Take poison in the region's code as final
+  // Poison never matches a correctable pattern, so it always reaches the fall-back, which must not see it.
+  assign poison = mode ? (|sector_poison_match) : full_poison_match;
 
   // Choose the code that decodes the line
   // The other code takes over when its syndrome is zero (a line written before the mode change) or when only it
   // can correct the line. Either way a merge rewrites the whole line in the region's code.
-  assign other_clean = mode ? (!all_sectors_zero && full_zero) : (!full_zero && all_sectors_zero);
-  assign other_fix = mode ? (any_sector_bad && !full_uncorrectable && !full_zero)
-                          : (full_uncorrectable && !any_sector_bad && !all_sectors_zero);
+  assign other_clean = !own_zero && other_zero && !poison;
+  assign other_fix = own_bad && !other_bad && !other_zero && !poison;
   assign mismatch = other_clean || other_fix;
   assign used_mode = mode ^ other_fix;
 
@@ -53,9 +67,8 @@ module line_corrector (
   // store the bad byte under fresh checks.
   // The decoder leaves full_device and sector_byte zero where nothing is correctable, so only the choice of code
   // is gated here.
-  assign full_apply = mode ? any_sector_bad : !all_sectors_zero;
-  assign sector_apply = mode ? (!full_zero && (full_uncorrectable || !any_sector_bad))
-                             : (full_uncorrectable && !any_sector_bad);
+  assign full_apply = mode ? other_fix : !other_clean;
+  assign sector_apply = mode ? !other_clean && !other_fix : other_fix;
 
   // Build the data mask, byte 16s + 2d + h on device d at symbol byte 2s + h
   for (genvar index = 0; index < 64; index++) begin : g_byte
@@ -69,11 +82,11 @@ module line_corrector (
     assign data_xor[8*index +: 8] = full_part | sector_part;
   end
 
-  // Classify the line, the same in both modes
+  // Classify the line
   always_comb begin
-    if (full_zero || all_sectors_zero) begin
+    if (own_zero || other_clean) begin
       status = CLEAN;
-    end else if (full_uncorrectable && any_sector_bad) begin
+    end else if (own_bad && !other_fix) begin
       status = UNCORRECTABLE;
     end else begin
       status = CORRECTED;
@@ -115,7 +128,7 @@ module line_corrector (
   end
 
   // Report in the code that was used
-  assign sector_bad = sector_uncorrectable & {4{mode && full_uncorrectable}};
+  assign sector_bad = sector_uncorrectable & {4{mode && status == UNCORRECTABLE}};
   assign report = status != CLEAN;
 
   always_comb begin

@@ -76,7 +76,8 @@ module req_intake (
   localparam int WriteDepth = 4;
 
   // Skid buffer
-  logic [628:0] skid_entry [2];
+  logic [629:0] skid_entry [2];
+  logic         input_convert;
   logic         input_zero;
   logic         input_full;
   logic [3:0]   input_sector_full;
@@ -92,6 +93,7 @@ module req_intake (
   logic         head_write;
   logic [33:0]  head_addr;
   logic [7:0]   head_tag;
+  logic         head_convert;
   logic         head_zero;
   logic         head_full;
   logic [3:0]   head_sector_full;
@@ -109,11 +111,11 @@ module req_intake (
   logic [3:0]   s1_sector_full_q;
   logic [3:0]   s1_sector_zero_q;
   logic         s1_fresh_q;
+  logic         s1_convert_q;
   logic         s1_mode_q;
   logic         s1_table_bit;
   logic         s1_mode;
   logic         s1_aligned;
-  logic         s1_convert;
   logic         s1_skip_read;
   logic         s1_load;
   logic         lookup_clk;
@@ -129,6 +131,7 @@ module req_intake (
   logic         s2_discard_q;
   logic         s2_write_q;
   logic         s2_rmw_q;
+  logic         s2_convert_q;
   logic         s2_resources;
   logic         s2_pop;
   logic         s2_load;
@@ -183,17 +186,18 @@ module req_intake (
       .gated_clk   (entry_clk)
     );
 
-    logic [628:0] entry_q;
+    logic [629:0] entry_q;
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {input_zero, input_full, input_sector_full, input_sector_zero,
+      entry_q <= {input_convert, input_zero, input_full, input_sector_full, input_sector_zero,
                   sch_req_write, sch_req_addr, sch_req_tag, sch_req_wmask, sch_req_wdata};
     end
 
     assign skid_entry[i] = entry_q;
   end
 
-  // Classify the mask on entry, to keep the reduction off the head's path
+  // Classify the mask and the converting region on entry, to keep both off the head's path
+  assign input_convert = convert_enable && (convert_all || sch_req_addr[28:15] == convert_region);
   assign input_zero = (sch_req_wmask == 64'd0);
   assign input_full = (&sch_req_wmask);
 
@@ -203,6 +207,7 @@ module req_intake (
   end
 
   // Head of the skid buffer
+  assign head_convert = skid_entry[skid_pop_pointer_q][629];
   assign head_zero = skid_entry[skid_pop_pointer_q][628];
   assign head_full = skid_entry[skid_pop_pointer_q][627];
   assign head_sector_full = skid_entry[skid_pop_pointer_q][626:623];
@@ -212,7 +217,8 @@ module req_intake (
   assign head_tag = skid_entry[skid_pop_pointer_q][583:576];
 
   // Write the data into a slot as the head moves on
-  assign head_needs_slot = head_write && !head_zero;
+  // A zero mask to a converting region is an RMW that rewrites the line, so it takes a slot like any RMW.
+  assign head_needs_slot = head_write && (!head_zero || head_convert);
   assign s1_load = (skid_count_q != 2'd0) && lookup_ready && (!s1_valid_q || s2_load)
                    && (!head_needs_slot || (slot_available && !buffer_port_busy));
 
@@ -256,6 +262,7 @@ module req_intake (
     s1_full_q <= head_full;
     s1_sector_full_q <= head_sector_full;
     s1_sector_zero_q <= head_sector_zero;
+    s1_convert_q <= head_convert;
   end
 
   // Keep the looked-up bit while the request waits
@@ -271,8 +278,7 @@ module req_intake (
   assign s1_aligned = ((s1_sector_full_q | s1_sector_zero_q) == 4'hF);
 
   // Read and merge even an aligned write to a converting region, so the line leaves its old code whole
-  assign s1_convert = convert_enable && (convert_all || s1_addr_q[28:15] == convert_region);
-  assign s1_skip_read = s1_aligned && !s1_convert;
+  assign s1_skip_read = s1_aligned && !s1_convert_q;
 
   // Dispatch stage
   always_comb begin
@@ -315,9 +321,10 @@ module req_intake (
     s2_mode_q <= s1_mode;
     s2_sectors_q <= s1_full_q ? 4'hF : s1_sector_full_q;
     s2_read_q <= !s1_write_q;
-    s2_discard_q <= s1_write_q && s1_zero_q;
+    s2_discard_q <= s1_write_q && s1_zero_q && !s1_convert_q;
     s2_write_q <= s1_write_q && (s1_full_q || (!s1_zero_q && s1_mode && s1_skip_read));
-    s2_rmw_q <= s1_write_q && !s1_full_q && !s1_zero_q && !(s1_mode && s1_skip_read);
+    s2_rmw_q <= s1_write_q && !s1_full_q && (!s1_zero_q || s1_convert_q) && !(s1_mode && s1_skip_read);
+    s2_convert_q <= s1_convert_q;
   end
 
   // Hazard check runs on the request behind the head
@@ -333,7 +340,7 @@ module req_intake (
   assign return_push = s2_pop && (s2_read_q || s2_rmw_q);
   assign return_rmw = s2_rmw_q;
   assign return_mode = s2_mode_q;
-  assign return_tag = s2_rmw_q ? {3'd0, free_entry} : s2_tag_q;
+  assign return_tag = s2_rmw_q ? {s2_convert_q, 2'd0, free_entry} : s2_tag_q;
 
   // In-order command queue
   assign command_push = s2_pop && !s2_discard_q;

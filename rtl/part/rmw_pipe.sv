@@ -119,6 +119,8 @@ module rmw_pipe
   logic [63:0]  sector_byte;
   logic [15:0]  sector_check_byte;
   logic [31:0]  sector_error;
+  logic         full_poison_match;
+  logic [3:0]   sector_poison_match;
 
   // Location stage
   logic         s3_valid_q;
@@ -137,6 +139,9 @@ module rmw_pipe
   logic [63:0]  s3_sector_byte_q;
   logic [15:0]  s3_sector_check_byte_q;
   logic [31:0]  s3_sector_error_q;
+  logic         s3_full_poison_q;
+  logic [3:0]   s3_sector_poison_q;
+  logic         s3_convert;
 
   // Correction and merge
   logic [511:0] data_xor;
@@ -249,7 +254,9 @@ module rmw_pipe
     .sector_uncorrectable (sector_uncorrectable),
     .sector_byte          (sector_byte),
     .sector_check_byte    (sector_check_byte),
-    .sector_error         (sector_error)
+    .sector_error         (sector_error),
+    .full_poison_match    (full_poison_match),
+    .sector_poison_match  (sector_poison_match)
   );
 
   // Read the write buffer slot of an old line
@@ -286,6 +293,8 @@ module rmw_pipe
     s3_sector_byte_q <= sector_byte;
     s3_sector_check_byte_q <= sector_check_byte;
     s3_sector_error_q <= sector_error;
+    s3_full_poison_q <= full_poison_match;
+    s3_sector_poison_q <= sector_poison_match;
   end
 
   // Correct the line
@@ -300,6 +309,8 @@ module rmw_pipe
     .sector_byte          (s3_sector_byte_q),
     .sector_check_byte    (s3_sector_check_byte_q),
     .sector_error         (s3_sector_error_q),
+    .full_poison_match    (s3_full_poison_q),
+    .sector_poison_match  (s3_sector_poison_q),
     .data_xor             (data_xor),
     .status               (status),
     .mismatch             (mismatch),
@@ -323,8 +334,21 @@ module rmw_pipe
   end
 
   // Write every sector of a line decoded in the other code, and poison only partly written bad sectors
-  assign merge_sectors = (!s3_mode_q || mismatch) ? 4'hF : touched;
-  assign merge_poison = s3_mode_q ? (sector_bad & touched & ~covered) : {3'd0, status == 2'b10};
+  // In a converting region the whole line is written, and an uncorrectable old line poisons every sector that
+  // keeps old bytes, because nothing tells which code that line was in. The intake sends the converting flag
+  // in bit 7 of an RMW's tag, above the tracker entry.
+  assign s3_convert = s3_tag_q[7];
+  assign merge_sectors = (!s3_mode_q || mismatch || s3_convert) ? 4'hF : touched;
+
+  always_comb begin
+    if (!s3_mode_q) begin
+      merge_poison = {3'd0, status == 2'b10};
+    end else if (s3_convert && status == 2'b10) begin
+      merge_poison = ~covered;
+    end else begin
+      merge_poison = sector_bad & touched & ~covered;
+    end
+  end
 
   // Respond to reads
   assign response_load = s3_valid_q && !s3_rmw_q;

@@ -13,7 +13,9 @@ module syndrome_decoder
   output logic [3:0]   sector_uncorrectable,
   output logic [63:0]  sector_byte,
   output logic [15:0]  sector_check_byte,
-  output logic [31:0]  sector_error
+  output logic [31:0]  sector_error,
+  output logic         full_poison_match,
+  output logic [3:0]   sector_poison_match
 );
 
   logic [63:0] syndrome_p;
@@ -45,6 +47,9 @@ module syndrome_decoder
   assign full_device[9] = !p_nonzero && q_nonzero;
   assign full_uncorrectable = p_nonzero && q_nonzero && !(|device_match);
   assign full_error = p_nonzero ? syndrome_p : syndrome_q;
+
+  // Recognize poison exactly, so that no fall-back can correct it
+  assign full_poison_match = full_syndrome == FULL_POISON;
 
   // Decode each sector
   for (genvar sector = 0; sector < 4; sector++) begin : g_sector
@@ -82,6 +87,7 @@ module syndrome_decoder
     assign sector_byte[16*sector +: 16] = byte_match;
     assign sector_check_byte[4*sector +: 4] = check_match;
     assign sector_error[8*sector +: 8] = nonzero[0] ? syndrome[0] : (syndrome[1] | syndrome[2] | syndrome[3]);
+    assign sector_poison_match[sector] = sector_syndrome[32*sector +: 32] == SECTOR_POISON[32*sector +: 32];
   end
 
 endmodule
