@@ -105,8 +105,11 @@ $(ECC_PART_BUILD)/eco.odb: $(ECC_PART_BUILD)/route.odb $(ECC_PART_BUILD)/eco.inp
 $(ECC_PART_BUILD)/final.inputs.sha256: FORCE
 	$(call content_stamp,the final stage,flow/ecc_part/final.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
 
-$(ECC_PART_BUILD)/final.odb: $(ECC_PART_BUILD)/eco.odb $(ECC_PART_BUILD)/final.inputs.sha256
-	$(ECC_PART_OPENROAD) flow/ecc_part/final.tcl 2>&1 | tee $(ECC_PART_LOGS)/final.log
+# ECC_PART_FINAL_SOURCE=route finishes the routed database without the ECO round.
+ECC_PART_FINAL_SOURCE ?= eco
+$(ECC_PART_BUILD)/final.odb: $(ECC_PART_BUILD)/$(ECC_PART_FINAL_SOURCE).odb $(ECC_PART_BUILD)/final.inputs.sha256
+	cd $(FLOW_ROOT) && export FINAL_SOURCE=$(ECC_PART_FINAL_SOURCE) && \
+	  $(ECC_PART_OPENROAD) flow/ecc_part/final.tcl 2>&1 | tee $(ECC_PART_LOGS)/final.log
 
 $(ECC_PART_BUILD)/final.gds $(ECC_PART_BUILD)/final.v: $(ECC_PART_BUILD)/final.odb
 

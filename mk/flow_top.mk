@@ -9,9 +9,11 @@ YOSYS ?= yosys
 SIGNOFF ?= signoff
 
 # Heavy runs take four pinned cores
+# TOP_THREADS gives a run fewer threads while another session shares the cores.
 TOP_CPUS ?= 0-3
+TOP_THREADS ?= 4
 TOP_RUN := taskset -c $(TOP_CPUS)
-TOP_OPENROAD := cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit
+TOP_OPENROAD := cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc $(TOP_RUN) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit
 
 TOP_BUILD := $(FLOW_ROOT)/build/darwen_ecc
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -20,8 +22,9 @@ TOP_SETUP := flow/darwen_ecc/setup.tcl $(wildcard flow/lib/*.tcl)
 TOP_SDC := $(wildcard constraints/darwen_ecc/*.sdc)
 
 # The partition's abstract comes from its final database and SPEF
-# ABSTRACT_SOURCE=$(PART_BUILD)/place.odb gives estimated views from the
-# placement, for work on the top before the partition is routed.
+# ABSTRACT_SOURCE=$(PART_BUILD)/clock.odb gives views with the partition's
+# tree and estimated wires, and place.odb views with an ideal clock, for
+# work on the top before the partition is routed.
 PART_BUILD := $(FLOW_ROOT)/build/ecc_part
 ABSTRACT_SOURCE ?= $(PART_BUILD)/final.odb
 PART_VIEWS := $(PART_BUILD)/views
@@ -57,7 +60,7 @@ $(PART_VIEWS)/ecc_part_%.lib: $(ABSTRACT_SOURCE) $(PART_VIEWS)/abstract.inputs.s
 	@mkdir -p $(PART_BUILD)/logs
 	cd $(FLOW_ROOT) && ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DESIGN=ecc_part \
 	  ABSTRACT_CORNER=$(if $(filter SS,$*),slow,$(if $(filter TT,$*),typical,fast)) \
-	  $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit flow/abstract.tcl 2>&1 | tee $(PART_BUILD)/logs/abstract_$*.log
+	  $(TOP_RUN) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/abstract.tcl 2>&1 | tee $(PART_BUILD)/logs/abstract_$*.log
 
 $(PART_LEF): $(PART_VIEWS)/ecc_part_SS.lib
 
@@ -89,10 +92,11 @@ $(TOP_BUILD)/place.inputs.sha256: TOP_FORCE
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/power.odb $(PART_LIBS) $(TOP_BUILD)/place.inputs.sha256
 	$(TOP_OPENROAD) flow/darwen_ecc/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
 
-# Global route of the placed top, for the north strip's overflow
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/darwen_ecc/route.tcl
+# Global route of the placed top, or of its clock stage once that exists,
+# for the north strip's overflow
+$(TOP_BUILD)/groute.odb: $(if $(wildcard $(TOP_BUILD)/clock.odb),$(TOP_BUILD)/clock.odb,$(TOP_BUILD)/place.odb) flow/darwen_ecc/route.tcl
 	cd $(FLOW_ROOT) && ROUTE_STAGES=global QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc \
-	  $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit flow/darwen_ecc/route.tcl 2>&1 | tee $(TOP_LOGS)/groute.log
+	  $(TOP_RUN) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit flow/darwen_ecc/route.tcl 2>&1 | tee $(TOP_LOGS)/groute.log
 
 # Stages after placement
 # TOP_PLACE_DB names another placed database to start from, so that a trial
@@ -101,7 +105,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/darwen_ecc/route.tcl
 TOP_PLACE_DB ?= $(TOP_BUILD)/place.odb
 TOP_MODES := func shift capture bist
 TOP_STAGE = cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen DESIGN=darwen_ecc
-TOP_SESSION = $(TOP_RUN) $(OPENROAD) -no_init -threads 4 -exit
+TOP_SESSION = $(TOP_RUN) $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit
 TOP_LATE_TCL := flow/darwen_ecc/corners.tcl $(TOP_SETUP)
 PART_GDS := $(PART_BUILD)/final.gds
 
@@ -122,11 +126,14 @@ $(TOP_BUILD)/clock.odb: $(TOP_PLACE_DB) $(PART_LIBS) $(TOP_BUILD)/clock.inputs.s
 	$(TOP_STAGE) PLACE_ODB=$(TOP_PLACE_DB) $(TOP_SESSION) flow/darwen_ecc/clock.tcl 2>&1 | tee $(TOP_LOGS)/clock.log
 
 # Detailed route, fill and the keep-out check
+# ROUTE_STAGES=resume starts from groute.odb and its guides, once the
+# global route has been judged.
+ROUTE_STAGES ?= detail
 $(TOP_BUILD)/route.inputs.sha256: TOP_FORCE
 	$(call top_stamp,the top routing,flow/darwen_ecc/route.tcl $(TOP_LATE_TCL))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/clock.odb $(TOP_BUILD)/route.inputs.sha256
-	$(TOP_STAGE) $(TOP_SESSION) flow/darwen_ecc/route.tcl 2>&1 | tee $(TOP_LOGS)/route.log
+	$(TOP_STAGE) ROUTE_STAGES=$(ROUTE_STAGES) $(TOP_SESSION) flow/darwen_ecc/route.tcl 2>&1 | tee $(TOP_LOGS)/route.log
 
 # Final database, netlist and parasitics
 # FINAL_SOURCE=eco finishes the ECO round's database instead.

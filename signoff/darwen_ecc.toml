@@ -15,82 +15,78 @@ sources.VDD = [
     ["M9", 49.20, 42.00], ["M9", 49.20, 46.00], ["M9", 49.20, 50.00], ["M9", 49.20, 54.00], ["M9", 49.20, 58.00],
     ["M9", 49.20, 92.00], ["M9", 49.20, 96.00], ["M9", 49.20, 100.00], ["M9", 49.20, 104.00], ["M9", 49.20, 108.00],
     ["M9", 49.20, 142.00], ["M9", 49.20, 146.00], ["M9", 49.20, 150.00], ["M9", 49.20, 154.00], ["M9", 49.20, 158.00],
-    ["M9", 49.20, 192.00], ["M9", 49.20, 196.00], ["M9", 49.20, 200.00], ["M9", 49.20, 204.00], ["M9", 49.20, 207.14],
+    ["M9", 49.20, 192.00], ["M9", 49.20, 196.00], ["M9", 49.20, 200.00], ["M9", 49.20, 204.00], ["M9", 49.20, 208.00],
     ["M9", 99.20, 42.00], ["M9", 99.20, 46.00], ["M9", 99.20, 50.00], ["M9", 99.20, 54.00], ["M9", 99.20, 58.00],
     ["M9", 99.20, 92.00], ["M9", 99.20, 96.00], ["M9", 99.20, 100.00], ["M9", 99.20, 104.00], ["M9", 99.20, 108.00],
     ["M9", 99.20, 142.00], ["M9", 99.20, 146.00], ["M9", 99.20, 150.00], ["M9", 99.20, 154.00], ["M9", 99.20, 158.00],
-    ["M9", 99.20, 192.00], ["M9", 99.20, 196.00], ["M9", 99.20, 200.00], ["M9", 99.20, 204.00], ["M9", 99.20, 207.14],
+    ["M9", 99.20, 192.00], ["M9", 99.20, 196.00], ["M9", 99.20, 200.00], ["M9", 99.20, 204.00], ["M9", 99.20, 208.00],
     ["M9", 149.20, 42.00], ["M9", 149.20, 46.00], ["M9", 149.20, 50.00], ["M9", 149.20, 54.00], ["M9", 149.20, 58.00],
     ["M9", 149.20, 92.00], ["M9", 149.20, 96.00], ["M9", 149.20, 100.00], ["M9", 149.20, 104.00], ["M9", 149.20, 108.00],
     ["M9", 149.20, 142.00], ["M9", 149.20, 146.00], ["M9", 149.20, 150.00], ["M9", 149.20, 154.00], ["M9", 149.20, 158.00],
-    ["M9", 149.20, 192.00], ["M9", 149.20, 196.00], ["M9", 149.20, 200.00], ["M9", 149.20, 204.00], ["M9", 149.20, 207.14],
+    ["M9", 149.20, 192.00], ["M9", 149.20, 196.00], ["M9", 149.20, 200.00], ["M9", 149.20, 204.00], ["M9", 149.20, 208.00],
     ["M9", 199.20, 42.00], ["M9", 199.20, 46.00], ["M9", 199.20, 50.00], ["M9", 199.20, 54.00], ["M9", 199.20, 58.00],
     ["M9", 199.20, 92.00], ["M9", 199.20, 96.00], ["M9", 199.20, 100.00], ["M9", 199.20, 104.00], ["M9", 199.20, 108.00],
     ["M9", 199.20, 142.00], ["M9", 199.20, 146.00], ["M9", 199.20, 150.00], ["M9", 199.20, 154.00], ["M9", 199.20, 158.00],
-    ["M9", 199.20, 192.00], ["M9", 199.20, 196.00], ["M9", 199.20, 200.00], ["M9", 199.20, 204.00], ["M9", 199.20, 207.14],
+    ["M9", 199.20, 192.00], ["M9", 199.20, 196.00], ["M9", 199.20, 200.00], ["M9", 199.20, 204.00], ["M9", 199.20, 208.00],
     ["M9", 249.20, 42.00], ["M9", 249.20, 46.00], ["M9", 249.20, 50.00], ["M9", 249.20, 54.00], ["M9", 249.20, 58.00],
     ["M9", 249.20, 92.00], ["M9", 249.20, 96.00], ["M9", 249.20, 100.00], ["M9", 249.20, 104.00], ["M9", 249.20, 108.00],
     ["M9", 249.20, 142.00], ["M9", 249.20, 146.00], ["M9", 249.20, 150.00], ["M9", 249.20, 154.00], ["M9", 249.20, 158.00],
-    ["M9", 249.20, 192.00], ["M9", 249.20, 196.00], ["M9", 249.20, 200.00], ["M9", 249.20, 204.00], ["M9", 249.20, 207.14],
+    ["M9", 249.20, 192.00], ["M9", 249.20, 196.00], ["M9", 249.20, 200.00], ["M9", 249.20, 204.00], ["M9", 249.20, 208.00],
     ["M9", 299.20, 42.00], ["M9", 299.20, 46.00], ["M9", 299.20, 50.00], ["M9", 299.20, 54.00], ["M9", 299.20, 58.00],
     ["M9", 299.20, 92.00], ["M9", 299.20, 96.00], ["M9", 299.20, 100.00], ["M9", 299.20, 104.00], ["M9", 299.20, 108.00],
     ["M9", 299.20, 142.00], ["M9", 299.20, 146.00], ["M9", 299.20, 150.00], ["M9", 299.20, 154.00], ["M9", 299.20, 158.00],
-    ["M9", 299.20, 192.00], ["M9", 299.20, 196.00], ["M9", 299.20, 200.00], ["M9", 299.20, 204.00], ["M9", 299.20, 207.14],
+    ["M9", 299.20, 192.00], ["M9", 299.20, 196.00], ["M9", 299.20, 200.00], ["M9", 299.20, 204.00], ["M9", 299.20, 208.00],
     ["M9", 349.20, 42.00], ["M9", 349.20, 46.00], ["M9", 349.20, 50.00], ["M9", 349.20, 54.00], ["M9", 349.20, 58.00],
     ["M9", 349.20, 92.00], ["M9", 349.20, 96.00], ["M9", 349.20, 100.00], ["M9", 349.20, 104.00], ["M9", 349.20, 108.00],
     ["M9", 349.20, 142.00], ["M9", 349.20, 146.00], ["M9", 349.20, 150.00], ["M9", 349.20, 154.00], ["M9", 349.20, 158.00],
-    ["M9", 349.20, 192.00], ["M9", 349.20, 196.00], ["M9", 349.20, 200.00], ["M9", 349.20, 204.00], ["M9", 349.20, 207.14],
+    ["M9", 349.20, 192.00], ["M9", 349.20, 196.00], ["M9", 349.20, 200.00], ["M9", 349.20, 204.00], ["M9", 349.20, 208.00],
     ["M9", 399.20, 42.00], ["M9", 399.20, 46.00], ["M9", 399.20, 50.00], ["M9", 399.20, 54.00], ["M9", 399.20, 58.00],
     ["M9", 399.20, 92.00], ["M9", 399.20, 96.00], ["M9", 399.20, 100.00], ["M9", 399.20, 104.00], ["M9", 399.20, 108.00],
     ["M9", 399.20, 142.00], ["M9", 399.20, 146.00], ["M9", 399.20, 150.00], ["M9", 399.20, 154.00], ["M9", 399.20, 158.00],
-    ["M9", 399.20, 192.00], ["M9", 399.20, 196.00], ["M9", 399.20, 200.00], ["M9", 399.20, 204.00], ["M9", 399.20, 207.14],
+    ["M9", 399.20, 192.00], ["M9", 399.20, 196.00], ["M9", 399.20, 200.00], ["M9", 399.20, 204.00], ["M9", 399.20, 208.00],
     ["M9", 449.20, 42.00], ["M9", 449.20, 46.00], ["M9", 449.20, 50.00], ["M9", 449.20, 54.00], ["M9", 449.20, 58.00],
     ["M9", 449.20, 92.00], ["M9", 449.20, 96.00], ["M9", 449.20, 100.00], ["M9", 449.20, 104.00], ["M9", 449.20, 108.00],
     ["M9", 449.20, 142.00], ["M9", 449.20, 146.00], ["M9", 449.20, 150.00], ["M9", 449.20, 154.00], ["M9", 449.20, 158.00],
-    ["M9", 449.20, 192.00], ["M9", 449.20, 196.00], ["M9", 449.20, 200.00], ["M9", 449.20, 204.00], ["M9", 449.20, 207.14],
+    ["M9", 449.20, 192.00], ["M9", 449.20, 196.00], ["M9", 449.20, 200.00], ["M9", 449.20, 204.00], ["M9", 449.20, 208.00],
     ["M9", 499.20, 42.00], ["M9", 499.20, 46.00], ["M9", 499.20, 50.00], ["M9", 499.20, 54.00], ["M9", 499.20, 58.00],
     ["M9", 499.20, 92.00], ["M9", 499.20, 96.00], ["M9", 499.20, 100.00], ["M9", 499.20, 104.00], ["M9", 499.20, 108.00],
     ["M9", 499.20, 142.00], ["M9", 499.20, 146.00], ["M9", 499.20, 150.00], ["M9", 499.20, 154.00], ["M9", 499.20, 158.00],
-    ["M9", 499.20, 192.00], ["M9", 499.20, 196.00], ["M9", 499.20, 200.00], ["M9", 499.20, 204.00], ["M9", 499.20, 207.14],
+    ["M9", 499.20, 192.00], ["M9", 499.20, 196.00], ["M9", 499.20, 200.00], ["M9", 499.20, 204.00], ["M9", 499.20, 208.00],
     ["M9", 549.20, 42.00], ["M9", 549.20, 46.00], ["M9", 549.20, 50.00], ["M9", 549.20, 54.00], ["M9", 549.20, 58.00],
     ["M9", 549.20, 92.00], ["M9", 549.20, 96.00], ["M9", 549.20, 100.00], ["M9", 549.20, 104.00], ["M9", 549.20, 108.00],
     ["M9", 549.20, 142.00], ["M9", 549.20, 146.00], ["M9", 549.20, 150.00], ["M9", 549.20, 154.00], ["M9", 549.20, 158.00],
-    ["M9", 549.20, 192.00], ["M9", 549.20, 196.00], ["M9", 549.20, 200.00], ["M9", 549.20, 204.00], ["M9", 549.20, 207.14],
+    ["M9", 549.20, 192.00], ["M9", 549.20, 196.00], ["M9", 549.20, 200.00], ["M9", 549.20, 204.00], ["M9", 549.20, 208.00],
     ["M9", 599.20, 42.00], ["M9", 599.20, 46.00], ["M9", 599.20, 50.00], ["M9", 599.20, 54.00], ["M9", 599.20, 58.00],
     ["M9", 599.20, 92.00], ["M9", 599.20, 96.00], ["M9", 599.20, 100.00], ["M9", 599.20, 104.00], ["M9", 599.20, 108.00],
     ["M9", 599.20, 142.00], ["M9", 599.20, 146.00], ["M9", 599.20, 150.00], ["M9", 599.20, 154.00], ["M9", 599.20, 158.00],
-    ["M9", 599.20, 192.00], ["M9", 599.20, 196.00], ["M9", 599.20, 200.00], ["M9", 599.20, 204.00], ["M9", 599.20, 207.14],
+    ["M9", 599.20, 192.00], ["M9", 599.20, 196.00], ["M9", 599.20, 200.00], ["M9", 599.20, 204.00], ["M9", 599.20, 208.00],
     ["M9", 649.20, 42.00], ["M9", 649.20, 46.00], ["M9", 649.20, 50.00], ["M9", 649.20, 54.00], ["M9", 649.20, 58.00],
     ["M9", 649.20, 92.00], ["M9", 649.20, 96.00], ["M9", 649.20, 100.00], ["M9", 649.20, 104.00], ["M9", 649.20, 108.00],
     ["M9", 649.20, 142.00], ["M9", 649.20, 146.00], ["M9", 649.20, 150.00], ["M9", 649.20, 154.00], ["M9", 649.20, 158.00],
-    ["M9", 649.20, 192.00], ["M9", 649.20, 196.00], ["M9", 649.20, 200.00], ["M9", 649.20, 204.00], ["M9", 649.20, 207.14],
+    ["M9", 649.20, 192.00], ["M9", 649.20, 196.00], ["M9", 649.20, 200.00], ["M9", 649.20, 204.00], ["M9", 649.20, 208.00],
     ["M9", 699.20, 42.00], ["M9", 699.20, 46.00], ["M9", 699.20, 50.00], ["M9", 699.20, 54.00], ["M9", 699.20, 58.00],
     ["M9", 699.20, 92.00], ["M9", 699.20, 96.00], ["M9", 699.20, 100.00], ["M9", 699.20, 104.00], ["M9", 699.20, 108.00],
     ["M9", 699.20, 142.00], ["M9", 699.20, 146.00], ["M9", 699.20, 150.00], ["M9", 699.20, 154.00], ["M9", 699.20, 158.00],
-    ["M9", 699.20, 192.00], ["M9", 699.20, 196.00], ["M9", 699.20, 200.00], ["M9", 699.20, 204.00], ["M9", 699.20, 207.14],
+    ["M9", 699.20, 192.00], ["M9", 699.20, 196.00], ["M9", 699.20, 200.00], ["M9", 699.20, 204.00], ["M9", 699.20, 208.00],
     ["M9", 749.20, 42.00], ["M9", 749.20, 46.00], ["M9", 749.20, 50.00], ["M9", 749.20, 54.00], ["M9", 749.20, 58.00],
     ["M9", 749.20, 92.00], ["M9", 749.20, 96.00], ["M9", 749.20, 100.00], ["M9", 749.20, 104.00], ["M9", 749.20, 108.00],
     ["M9", 749.20, 142.00], ["M9", 749.20, 146.00], ["M9", 749.20, 150.00], ["M9", 749.20, 154.00], ["M9", 749.20, 158.00],
-    ["M9", 749.20, 192.00], ["M9", 749.20, 196.00], ["M9", 749.20, 200.00], ["M9", 749.20, 204.00], ["M9", 749.20, 207.14],
+    ["M9", 749.20, 192.00], ["M9", 749.20, 196.00], ["M9", 749.20, 200.00], ["M9", 749.20, 204.00], ["M9", 749.20, 208.00],
     ["M9", 799.20, 42.00], ["M9", 799.20, 46.00], ["M9", 799.20, 50.00], ["M9", 799.20, 54.00], ["M9", 799.20, 58.00],
     ["M9", 799.20, 92.00], ["M9", 799.20, 96.00], ["M9", 799.20, 100.00], ["M9", 799.20, 104.00], ["M9", 799.20, 108.00],
     ["M9", 799.20, 142.00], ["M9", 799.20, 146.00], ["M9", 799.20, 150.00], ["M9", 799.20, 154.00], ["M9", 799.20, 158.00],
-    ["M9", 799.20, 192.00], ["M9", 799.20, 196.00], ["M9", 799.20, 200.00], ["M9", 799.20, 204.00], ["M9", 799.20, 207.14],
+    ["M9", 799.20, 192.00], ["M9", 799.20, 196.00], ["M9", 799.20, 200.00], ["M9", 799.20, 204.00], ["M9", 799.20, 208.00],
     ["M9", 849.20, 42.00], ["M9", 849.20, 46.00], ["M9", 849.20, 50.00], ["M9", 849.20, 54.00], ["M9", 849.20, 58.00],
     ["M9", 849.20, 92.00], ["M9", 849.20, 96.00], ["M9", 849.20, 100.00], ["M9", 849.20, 104.00], ["M9", 849.20, 108.00],
     ["M9", 849.20, 142.00], ["M9", 849.20, 146.00], ["M9", 849.20, 150.00], ["M9", 849.20, 154.00], ["M9", 849.20, 158.00],
-    ["M9", 849.20, 192.00], ["M9", 849.20, 196.00], ["M9", 849.20, 200.00], ["M9", 849.20, 204.00], ["M9", 849.20, 207.14],
+    ["M9", 849.20, 192.00], ["M9", 849.20, 196.00], ["M9", 849.20, 200.00], ["M9", 849.20, 204.00], ["M9", 849.20, 208.00],
     ["M9", 899.20, 42.00], ["M9", 899.20, 46.00], ["M9", 899.20, 50.00], ["M9", 899.20, 54.00], ["M9", 899.20, 58.00],
     ["M9", 899.20, 92.00], ["M9", 899.20, 96.00], ["M9", 899.20, 100.00], ["M9", 899.20, 104.00], ["M9", 899.20, 108.00],
     ["M9", 899.20, 142.00], ["M9", 899.20, 146.00], ["M9", 899.20, 150.00], ["M9", 899.20, 154.00], ["M9", 899.20, 158.00],
-    ["M9", 899.20, 192.00], ["M9", 899.20, 196.00], ["M9", 899.20, 200.00], ["M9", 899.20, 204.00], ["M9", 899.20, 207.14],
+    ["M9", 899.20, 192.00], ["M9", 899.20, 196.00], ["M9", 899.20, 200.00], ["M9", 899.20, 204.00], ["M9", 899.20, 208.00],
     ["M9", 949.20, 42.00], ["M9", 949.20, 46.00], ["M9", 949.20, 50.00], ["M9", 949.20, 54.00], ["M9", 949.20, 58.00],
     ["M9", 949.20, 92.00], ["M9", 949.20, 96.00], ["M9", 949.20, 100.00], ["M9", 949.20, 104.00], ["M9", 949.20, 108.00],
     ["M9", 949.20, 142.00], ["M9", 949.20, 146.00], ["M9", 949.20, 150.00], ["M9", 949.20, 154.00], ["M9", 949.20, 158.00],
-    ["M9", 949.20, 192.00], ["M9", 949.20, 196.00], ["M9", 949.20, 200.00], ["M9", 949.20, 204.00], ["M9", 949.20, 207.14],
-    ["M9", 999.20, 42.00], ["M9", 999.20, 46.00], ["M9", 999.20, 50.00], ["M9", 999.20, 54.00], ["M9", 999.20, 58.00],
-    ["M9", 999.20, 92.00], ["M9", 999.20, 96.00], ["M9", 999.20, 100.00], ["M9", 999.20, 104.00], ["M9", 999.20, 108.00],
-    ["M9", 999.20, 142.00], ["M9", 999.20, 146.00], ["M9", 999.20, 150.00], ["M9", 999.20, 154.00], ["M9", 999.20, 158.00],
 ]
 sources.VSS = [
     ["M9", 24.20, 17.00], ["M9", 24.20, 21.00], ["M9", 24.20, 25.00], ["M9", 24.20, 29.00], ["M9", 24.20, 33.00],

@@ -74,7 +74,7 @@ if {[llength $partition_pins] != $partition_count} {
 }
 step "clk reaches [llength [$clock_net getITerms]] pins, $partition_count of them partitions"
 
-# Buffer helpers
+# Buffer procedures
 # Each new buffer drives a new net named after it with _out, and the loads
 # move from their old net to it. A net of the buffer's own name stops the
 # Verilog reader of the final netlist.
@@ -139,8 +139,9 @@ proc trunk_node {name x input_net pins} {
 }
 
 # Build the trunk
-# The port feeds the root, midway along the partition row, through
-# repeaters along the strip.
+# The port sits on the north edge above the root, midway along the
+# partition row. Its buffer stands in the top row under the pin, and
+# repeaters follow only if the port is more than a segment away.
 set sinks {}
 foreach iterm [$clock_net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -148,10 +149,11 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set port_x [$port_box xMax]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set feed_y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - $row_height)}]
 set root_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins end 0]) / 2}]
 set leaf_nets {}
-set feed_net [add_clock_buffer clk_feed $trunk_cell $port_x [expr {[$port_box yMin] - $row_height}] $clock_net {}]
+set feed_net [add_clock_buffer clk_feed $trunk_cell $port_x $feed_y $clock_net {}]
 set feed_net [trunk_segment clk_feed $port_x $root_x $feed_net]
 trunk_node clk_trunk $root_x $feed_net $partition_pins
 step "trunk of [llength $trunk_buffers] buffers from x [format %.1f [expr {double($port_x) / $micron}]] to the root at x [format %.1f [expr {double($root_x) / $micron}]] um"
@@ -362,12 +364,17 @@ step "[adopt_fence_cells $block] cells inside the west fence joined it"
 detailed_placement
 check_placement -verbose
 
+# Put the scan chains in order by clock leaf
+source $flow_root/flow/scan_reorder.tcl
+
 # Read the budgets again against the built tree
 # at_mean_arrival now names a reference register for each clock.
 read_mode func 1
 estimate_parasitics -placement
 set before [corner_slacks]
 step "before repair: SS WNS [dict get $before slow wns] ps, TNS [dict get $before slow tns] ps, hold SS [dict get $before slow hold] ps, FF [dict get $before fast hold] ps"
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/clock_hold_before.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/clock_setup_before.rpt
 
 # Repair setup, then hold at both corners
 # The test controls stay free, so that shift and capture paths get their

@@ -7,8 +7,15 @@ set design_step "$design eco:"
 # ECO_SPEF_DIR holds one SPEF per corner, named after the kit's corner (SS.spef, FF.spef).
 set spef_dir [file normalize $::env(ECO_SPEF_DIR)]
 set block [open_stage $build_dir/route.odb]
+remove_fillers
 set_wire_parasitics
 read_mode func 1
+
+# Estimate from placement first, then read the extracted wires over it
+# The repair estimates each net that it changes from the placement. The
+# fill goes first, since a change after the estimate stops the repair
+# (EST-0104).
+estimate_parasitics -placement
 foreach corner $timing_corners {
     set spef $spef_dir/[dict get $kit_corners $corner].spef
     if {![file exists $spef]} {
@@ -19,30 +26,74 @@ foreach corner $timing_corners {
 set before [corner_slacks]
 step "before: SS WNS [dict get $before slow wns] ps, TNS [dict get $before slow tns] ps, hold SS [dict get $before slow hold] ps, FF [dict get $before fast hold] ps"
 
-# Record every cell and its master
+# Record every cell's master and the pins of every net
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
 set old_masters {}
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
+set old_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set old_pins [$net getName] [net_pins $net]
+    }
+}
 
 # Repair against the extracted wires
-# The test controls stay free, as in the clock stage. Buffer removal is
-# skipped, since its slew estimate crashed on the routed top (signal 11 in
-# Resizer::stitchTrees).
-remove_fillers
+# The global router must be set up first, since every change calls back
+# into it and crashes it otherwise (signal 11 in addDirtyNet). Its
+# incremental mode holds no routes for a database read from disk, so the
+# repair neither rebuffers, which stopped on RSZ-0074 building trees from
+# those routes, nor removes buffers, which crashed in Resizer::stitchTrees.
+# The test controls stay free, as in the clock stage.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 step "[adopt_fence_cells $block] new cells inside the west fence joined it"
+
+# Find the new and resized cells and every net whose pins changed
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed_cells $name 1
+    }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set touched 1
+            break
+        }
+    }
+    if {$touched} {
+        lappend changed_nets $net
+    }
+}
+step "[dict size $changed_cells] new or resized cells, [llength $changed_nets] nets to route again"
+
+# Rip up the changed nets
+foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 
 # Legalize with the unchanged cells held
 # Only new and resized cells may move, so that the routed wires of the
 # rest stay valid.
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-            && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -51,29 +102,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-
-# Rip up the nets of new and resized cells
-set changed 0
-set ripped {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $ripped [$net getName]]} {
-            continue
-        }
-        dict set ripped [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-step "$changed new or resized cells, [dict size $ripped] nets to route again"
 global_route -end_incremental
 
 # Fill the rows again
@@ -103,6 +131,6 @@ if {[llength $intruders]} {
 }
 step "router left $drc_count markers, nothing enters the fuse keep-out"
 
-write_figures $build_dir/eco.txt [dict create changed_cells $changed rerouted_nets [dict size $ripped] \
+write_figures $build_dir/eco.txt [dict create changed_cells [dict size $changed_cells] rerouted_nets [llength $changed_nets] \
     router_markers $drc_count before_wns_ps [dict get $before slow wns] before_hold_fast_ps [dict get $before fast hold]]
 save_stage eco

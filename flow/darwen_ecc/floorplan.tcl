@@ -91,10 +91,11 @@ step [format "fuse keep-out from %.3f %.3f to %.3f %.3f" {*}$keepout]
 # The registers of the ring node, TAP, register bus root, error log and
 # BIST controller go into an exclusive fence, with every gate whose pins
 # all stay inside the fence. The bus stage registers stay free,
-# so that they spread along the strip.
+# so that they spread along the strip, and so do the sweep flags, which
+# each take their partition's ready in one cycle.
 set west_units {u_ring_node.* u_jtag_tap.* u_reg_bus.* u_error_log.* u_mbist_ctrl.* u_core_reset_sync.* u_ring_reset_sync.*
     access_* log_* bist_start_request* bist_fail_map* tdo*}
-set west_free {*stage_* *pipe*}
+set west_free {*stage_* *pipe* *swept*}
 set west_members {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -196,9 +197,64 @@ foreach bterm [$block getBTerms] {
 }
 step "partition ports: [dict get $edge_count north] north, [dict get $edge_count south] south"
 
+# Place the core clock on the north edge above the trunk's root
+# The root lies midway between the outermost partition clock pins, so the
+# port takes the free M5 track nearest that point and the feed is one
+# buffer and a drop through the strip. From the west edge, five repeaters
+# added about 280 ps of latency, and the derates on it cost hold margin at
+# every port and bus register.
+set clock_xs {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+        set box [$iterm getBBox]
+        lappend clock_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+if {[llength $clock_xs] != $partition_count} {
+    fail "clk reaches [llength $clock_xs] partition clock pins, expected $partition_count"
+}
+set root_x [expr {([tcl::mathfunc::min {*}$clock_xs] + [tcl::mathfunc::max {*}$clock_xs]) / 2}]
+set clock_layer [[ord::get_db_tech] findLayer M5]
+set taken {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $clock_layer && [$box yMax] == [[$block getDieArea] yMax]} {
+                lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set clearance [expr {4 * [$clock_layer getPitchX]}]
+set clock_x ""
+foreach track [lsort -command {apply {{a b} {
+    expr {abs($a - $::root_x) < abs($b - $::root_x) ? -1 : abs($a - $::root_x) > abs($b - $::root_x) ? 1 : 0}
+}}} [[$block findTrackGrid $clock_layer] getGridX]] {
+    if {abs($track - $root_x) > 20 * [ord::microns_to_dbu 1.0]} {
+        break
+    }
+    set free 1
+    foreach x $taken {
+        if {abs($x - $track) < $clearance} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        set clock_x $track
+        break
+    }
+}
+if {$clock_x eq ""} {
+    fail "no free M5 track within 20 um of the trunk root at x [ord::dbu_to_microns $root_x] um"
+}
+place_pin -pin_name clk -layer M5 -location [list [ord::dbu_to_microns $clock_x] $die_height] \
+    -pin_size [list [ord::dbu_to_microns [$clock_layer getWidth]] $edge_pin_depth] -force_to_die_boundary
+step [format "clk on the north edge at x %.3f um, root at x %.3f um" [ord::dbu_to_microns $clock_x] [ord::dbu_to_microns $root_x]]
+
 # Place the remaining ports on the west and east edges
-# Core clock and reset enter at the strip, the ring and TAP below them, and
-# the ring leaves east under the keep-out.
+# The core reset enters at the strip, the ring and TAP below it, and the
+# ring leaves east under the keep-out.
 proc edge_pins {names side top bottom} {
     set count [llength $names]
     if {$count == 0} {
@@ -216,7 +272,7 @@ proc edge_pins {names side top bottom} {
 
 set west_groups {}
 set east_names {}
-foreach pattern {clk rst_n ring_clk ring_rst_n ring_in_* tck trst_n tms tdi tdo tdo_en test_mode scan_en scan_*} {
+foreach pattern {rst_n ring_clk ring_rst_n ring_in_* tck trst_n tms tdi tdo tdo_en test_mode scan_en scan_*} {
     foreach name [lsort -dictionary $free_ports] {
         if {[string match $pattern $name] && $name ni $west_groups} {
             lappend west_groups $name
@@ -224,7 +280,9 @@ foreach pattern {clk rst_n ring_clk ring_rst_n ring_in_* tck trst_n tms tdi tdo 
     }
 }
 foreach name [lsort -dictionary $free_ports] {
-    if {[string match ring_out_* $name]} {
+    if {$name eq "clk"} {
+        continue
+    } elseif {[string match ring_out_* $name]} {
         lappend east_names $name
     } elseif {$name ni $west_groups} {
         fail "no edge chosen for port $name"

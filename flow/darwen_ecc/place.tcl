@@ -107,6 +107,13 @@ step "global placement done"
 # Stitch the scan chains by location
 source $flow_root/flow/scan_stitch.tcl
 
+# Read the constraints again
+# The exceptions that name the crossing registers did not survive the swap
+# to scan flops, and the lockup latches exist only now, so without a fresh
+# read the clock crossings were timed as single-cycle paths (-1,014.9 ps).
+read_sdc $top_sdc
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Repair slew, capacitance and fanout
 # Long wires get a repeater every 100 um. Routed on the lower layers, the
 # 250 um segments that repair_design chose by itself took about 400 ps at

@@ -57,4 +57,9 @@ pdngen
 # Check the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Write the bumps' feed points for the sign-off configuration
+set bumps [bump_sites $block]
+write_feed_points $bumps $build_dir/power_sources.toml
+step "[llength [dict get $bumps VDD]] VDD and [llength [dict get $bumps VSS]] VSS bumps in $build_dir/power_sources.toml"
 save_stage power

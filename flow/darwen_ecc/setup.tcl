@@ -49,7 +49,10 @@ set bump_pitch 50.0
 set bump_width 16.0
 
 # Placement
-set place_density 0.55
+# The top's own cells fill about 5% of its area. At a target of 0.55 the
+# west-zone units packed into the fence's east third at about 50% and
+# overflowed the global route at its edge, so the placer spreads them more.
+set place_density 0.30
 
 # Read the technology, cells and partition abstract
 proc read_libraries {corner} {
@@ -89,4 +92,70 @@ proc save_stage {name {heatmap ""}} {
     }
     save_image -resolution 1.0 {*}$options $::build_dir/$name.png
     step "wrote $::build_dir/$name.odb and $name.png"
+}
+
+# Place the bumps on the M9 straps
+# Each rail's straps take a 16 um pad every 50 um, the rail with the
+# westmost strap starting half a pitch up and the other a whole pitch, so
+# that the pads form a checkerboard. No pad touches the fuse keep-out, and
+# each sits within its strap's length.
+proc bump_sites {block} {
+    set figures [read_figures $::build_dir/floorplan.txt]
+    set keepout_x0 [dict get $figures keepout_x0_um]
+    set keepout_y0 [dict get $figures keepout_y0_um]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+                    continue
+                }
+                set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+                dict lappend straps $net [list $x [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+            }
+        }
+    }
+    if {[dict size $straps] != 2} {
+        fail "no M9 straps on [expr {[dict exists $straps VDD] ? "VSS" : "VDD"}]"
+    }
+    set first_net [expr {[lindex [lsort -real -index 0 [dict get $straps VDD]] 0 0] < [lindex [lsort -real -index 0 [dict get $straps VSS]] 0 0] ? "VDD" : "VSS"}]
+    set bumps {}
+    foreach net {VDD VSS} {
+        set phase [expr {$net eq $first_net ? 0.5 : 1.0}]
+        foreach strap [lsort -real -index 0 [dict get $straps $net]] {
+            lassign $strap x bottom top
+            for {set y [expr {$::bump_pitch * $phase}]} {$y <= $top} {set y [expr {$y + $::bump_pitch}]} {
+                if {$y < $bottom || ($x + $::bump_width / 2 > $keepout_x0 && $y + $::bump_width / 2 > $keepout_y0)} {
+                    continue
+                }
+                dict lappend bumps $net [list $x $y $bottom $top]
+            }
+        }
+    }
+    return $bumps
+}
+
+# Write the feed points of the bumps as sign-off sources
+# Five points along the strap under each pad stand for the pad's width,
+# since M9 alone is thin enough for one point to read twice the drop. The
+# points of each net are returned as "x y" in microns.
+proc write_feed_points {bumps path} {
+    set out [open $path w]
+    set points_by_net {}
+    foreach net {VDD VSS} {
+        puts $out "sources.$net = \["
+        foreach bump [dict get $bumps $net] {
+            lassign $bump x y bottom top
+            set points {}
+            foreach offset {-8 -4 0 4 8} {
+                set point_y [expr {min(max($y + $offset, $bottom + 0.5), $top - 0.5)}]
+                lappend points [format {["M9", %.2f, %.2f]} $x $point_y]
+                dict lappend points_by_net $net [format "%.2f %.2f" $x $point_y]
+            }
+            puts $out "    [join $points {, }],"
+        }
+        puts $out "\]"
+    }
+    close $out
+    return $points_by_net
 }

@@ -79,6 +79,15 @@ if {$instances != 8} {
     fail "expected 8 instances of $partition, found $instances"
 }
 
+# Keep the reset stages of the bus apart from the top's delay line
+# Both shift the synchronized core reset, so opt_merge folded the stage
+# registers into the delay line by the west zone, and partitions 6 and 7
+# took their reset from 900 um away. Either register of a pair with keep
+# would still absorb the other, so both get it.
+yosys proc
+setattr -set keep 1 w:stage_rst_n %ci1 c:* %i
+setattr -set keep 1 w:core_rst_delay_n %ci1 c:* %i
+
 # Map generic logic, with no adder map and no early ABC pass
 step "generic synthesis"
 synth -top $top -noabc

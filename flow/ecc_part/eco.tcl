@@ -66,7 +66,24 @@ if {$needs_setup} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Legalize only the new and resized cells
+# With every cell free, legalization moved enough neighbours that 1,893
+# nets had to be rerouted, and the incremental global route had not ended
+# after 30 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Remove the wires of every net on a new, moved or resized cell
 set changed {}

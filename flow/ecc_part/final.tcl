@@ -19,7 +19,14 @@ if {[info exists ::env(FINAL_MODE)]} {
     read_spef $build_dir/${design}_$tag.spef
     set ::clock_tree_built 1
     read_constraints $mode
-    check_constraints
+
+    # Check coverage in the functional mode only
+    # Case analysis in the test modes disables the paths that the mode does
+    # not use (in shift every D input), which check_timing counts as
+    # unconstrained. Sign-off judges each mode's coverage itself.
+    if {$mode eq "func"} {
+        check_constraints
+    }
 
     # Report slack, the clock tree and the electrical limits
     set prefix $reports/final_${mode}_$tag
@@ -40,7 +47,13 @@ if {[info exists ::env(FINAL_MODE)]} {
     exit 0
 }
 
-open_stage eco
+# FINAL_SOURCE=route finishes the routed database when the ECO round
+# cannot run, as in run E1, where its detailed route stopped on a broken net.
+set source_stage eco
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+    set source_stage $::env(FINAL_SOURCE)
+}
+open_stage $source_stage
 set block [ord::get_db_block]
 
 # Fill any gap that the ECO left

@@ -66,6 +66,9 @@ if {$route_part eq "global"} {
     # had not finished after 13 minutes, and the closing incremental route
     # stopped on congestion (GRT-0232).
     step "repairing on the global route"
+    # Repair slew and capacitance first: run F1, routed without it, left
+    # 537 slew and capacitance misses at SS on nets that the router detoured.
+    repair_design
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     unset_case_analysis [get_ports {scan_en test_mode}]
     set hold_margin 5
