@@ -151,3 +151,140 @@ corner.
 
 The route after repair reads hold at FF 2.1 ps short, which the ECO stage
 repairs on the extracted layout.
+
+Detailed route (R2)
+-------------------
+
+The router took G5 to zero markers in twelve iterations and 90 minutes on
+four cores, where the congested trial R1 had stopped at 756 markers in the
+north-west corner.
+
+==========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+iteration   0       1      2      3    4    5    6    7    8    9    10   11
+markers     23,389  5,922  5,149  530  247  160  136  93   2    1    1    0
+==========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+
+Timing ECO (E1)
+---------------
+
+The ECO stage extracted R2 and read it at both corners:
+
+.. code-block:: text
+
+   [13:17:17] ecc_part: routed: wns_slow_ps -120.6 hold_slow_ps 6.9 wns_fast_ps 136.2 hold_fast_ps -5.5 tns_ps -5062.2
+   [INFO RSZ-0046] Found 209 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 194 hold buffers.
+   [13:18:33] ecc_part: rerouting 1893 nets
+
+Legalizing the 194 buffers with every cell free moved enough neighbours that
+1,893 nets lost their wires. The stage now locks every unchanged cell around
+the legalization, which left 388 nets to reroute. Its detailed route then
+stopped in its first iteration::
+
+   INSTTERM: (INST/CELL/TERM/NET) input8200 BUFx2_ASAP7_75t_R Y net8200
+   Error: checkConnectivity break, net sch_req_wdata\[192\]
+   Segmentation fault
+
+The net is the port buffer of a scheduler input whose cells were not
+changed, like the DRT-1231 stops that other ECO rounds on this kit have
+met on untouched nets. Destroying the wires of such nets as well is the next
+attempt. Until then the final stage can take the routed database
+(``ECC_PART_FINAL_SOURCE=route``), which is how run F1 was made, and its hold
+at FF stays 5.5 ps short.
+
+Final stage (F1)
+----------------
+
+F1 finished R2 without the ECO round: fill, checks, netlist, SPEF, GDS, and
+timing of each mode at SS and FF (func also at TT), one session each, with
+the extracted wires.
+
+============  =========  =========  =========  ==========================
+mode, corner  WNS (ps)   TNS (ps)   hold (ps)  slew and capacitance misses
+============  =========  =========  =========  ==========================
+func SS       -115.1     -4,841     6.2        537
+func FF       138.4      0          -6.0       166
+func TT       45.5       0          -0.3       209
+shift SS      4,344.1    0          27.4       537
+shift FF      4,604.4    0          5.8        166
+capture SS    -115.1     -4,841     6.2        537
+capture FF    138.4      0          -6.0       166
+bist SS       -115.1     -4,841     6.2        537
+bist FF       138.4      0          -6.0       166
+============  =========  =========  =========  ==========================
+
+The final checks found the placement legal, both supplies whole, no antenna
+violation and every signal net routed, and the GDS streamed with the macros
+as empty cells. The worst register clock pin slew is 70.2 ps at SS, over the
+60 ps that sign-off holds at TT, where it reads 54.9 ps.
+
+The slew misses are nets that the router detoured after the last repair,
+for example the scan input of ``u_gearbox/dfi_wrdata[244]`` at 626 ps
+against 320 ps and the check generator's inputs at about 485 ps. The route
+stage ran setup and hold repair on the global route but no design repair,
+which it does now, ahead of the timing repair. Hold at FF is the 5.5 ps that
+E1 was to repair.
+
+.. image:: ecc_part_final_f1.png
+   :alt: Partition final layout
+   :width: 240
+
+The RTL after the review changes (P10, C5)
+------------------------------------------
+
+Commit 6704de0 changed the codes, the decode order and the intake's
+classification (design review R24 to R29). Its placement and clock stage
+ran with the same scripts in a third checkout. The new poison compares and
+the PART_CONVERT compare on the intake's input did not show among the worst
+paths, which are still the clock gate enables and the tracker's selects.
+
+====================================  ==========  ==========
+figure                                P9 and C2   P10 and C5
+====================================  ==========  ==========
+cells after placement                 46,812      46,992
+WNS at placement (ps)                 -53.9       -27.0
+TNS at placement (ps)                 -461        -130
+WNS after the clock stage (ps)        -112.9      -91.0
+TNS after the clock stage (ps)        -2,644      -12,363
+hold at FF after the clock stage      1.6         4.7
+worst register clock pin slew (ps)    55.6        118.1
+====================================  ==========  ==========
+
+C5's worst clock pin slew is at a BIST collar register of regfile 7 and
+breaks the 60 ps limit at two pins. Its routing and final stage were not run
+in this pass.
+
+Sign-off run (S1)
+-----------------
+
+``make ecc_part-signoff`` ran the whole sign-off on F1 in the same checkout,
+with the RTL and benches of 12bd3da:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   ERROR power        0 of 1 items passed
+           error run: the final netlist lacks the RTL's ports scan_in, scan_out, sch_req_addr, sch_req_tag, sch_req_wdata and 17 more
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  electrical   13 of 25 items passed
+           fail slew/func/SS: 537 pins over; worst u_gearbox/dfi_wrdata[244]$_DFF_P_/SI 0.6263 ns (at most 0.32)
+   FAIL  slack        61 of 72 items passed
+           fail setup/func/SS: -0.11511 ns (at least 0), dfi_cmd_ready to u_gearbox/u_wrdata_gate/u_cell/ENA; 287 of 19864 endpoints miss
+           fail hold/func/FF: -0.00601 ns (at least 0), sch_req_wdata[63] to u_intake/skid_line_1[63]$_DFF_P_/D; 55 of 19864 endpoints miss
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 40 of the die's 198 windows; --seed draws others
+
+Sign-off's slack agrees with the flow's own final timing to the tenth of a
+picosecond. The power, IR and gate simulation checks could not run, because
+synthesis splits the partition's ports into bits (``splitnets -ports``) and
+neither the synthesized nor the final netlist then links under the RTL's bus
+ports. That is a synthesis change for the next pass, and it reruns every
+stage. The unread ``test_mode`` input is the pin that review finding R23
+left without a function. The lock check was N/A in that checkout, which has
+no locked files beside it; CI compares the lock.

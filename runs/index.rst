@@ -172,6 +172,116 @@ column is the router's own marker count, since no sign-off deck has run.
      - not run
      - not recorded
      - same record
+   * - P9
+     - ecc_part, RTL of 12bd3da, commit 880c0fa, channel above the macro columns
+     - placement and global route
+     - -53.9
+     - -461
+     - 15.8
+     - 0
+     - not run
+     - 7,436
+     - ecc_part first full pass
+   * - C2
+     - P9 with the clock stage of commit dfd429d (chains reordered by leaf)
+     - clock trees and timing repair, propagated clocks
+     - -112.9
+     - -2,644
+     - 1.6 (FF)
+     - not run
+     - not run
+     - 8,142
+     - same record
+   * - C3
+     - as C2 without the reordering
+     - stopped after hold repair (9,189 buffers)
+     - not recorded
+     - -19,285 (after the tree)
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - same record
+   * - G5
+     - C2 routed globally with repair
+     - global route
+     - -104.5
+     - -1,571
+     - -2.1 (FF)
+     - 0
+     - not run
+     - 8,177
+     - same record
+   * - R2
+     - G5 routed in detail
+     - detailed route
+     - -104.5 (global route estimate)
+     - -1,571 (same)
+     - -2.1 (FF, same)
+     - 0
+     - 0
+     - 8,177
+     - ecc_part first full pass
+   * - E1
+     - ECO round on R2, extracted
+     - stopped in detailed route (checkConnectivity break, segmentation fault)
+     - -120.6 (before)
+     - -5,062 (before)
+     - -5.5 (FF, before)
+     - not run
+     - not run
+     - not recorded
+     - ecc_part first full pass
+   * - F1
+     - final stage on R2 without the ECO round
+     - final database, SPEF, GDS, timing of every mode, extracted
+     - -115.1
+     - -4,841
+     - -6.0 (FF)
+     - 0
+     - 0 (router)
+     - 8,177
+     - same record
+   * - S1
+     - whole sign-off run on F1
+     - sign-off: lvs, drc, equiv, routing, grid and placement pass; slack, electrical and structure fail; power, ir and gatesim stopped
+     - -115.1
+     - -4,841
+     - -6.0 (FF)
+     - 0
+     - 0 judged (18,846 in rules not judged)
+     - 8,177
+     - ecc_part first full pass
+   * - C4
+     - ecc_part, RTL of dfd429d with the code changes of 6704de0, placed and clock stage
+     - clock trees and timing repair, propagated clocks
+     - -117.2
+     - -69,057
+     - 4.7 (FF)
+     - 0 (placement)
+     - not run
+     - 8,302
+     - same record
+   * - P10
+     - ecc_part, RTL of 6704de0 (code changes, write halves gated)
+     - placement and global route
+     - -27.0
+     - -130
+     - 15.6
+     - 0
+     - not run
+     - 7,446
+     - same record
+   * - C5
+     - P10 with the clock stage of dfd429d
+     - clock trees and timing repair, propagated clocks
+     - -91.0
+     - -12,363
+     - 4.7 (FF)
+     - not run
+     - not run
+     - 8,056
+     - same record
    * - C1
      - ecc_part, placement of P4, clock stage trial
      - clock trees and timing repair, propagated clocks
@@ -262,3 +372,73 @@ column is the router's own marker count, since no sign-off deck has run.
      - not run
      - not recorded
      - darwen_ecc routing and final stage on the trial trees
+   * - T14
+     - darwen_ecc, RTL of 12bd3da, partition placement views, clk on the north edge
+     - placement
+     - -70.7 (estimate)
+     - -474.5
+     - 41.1
+     - not run
+     - not run
+     - not recorded
+     - darwen_ecc first pass with the clock pin on the north edge
+   * - T15
+     - as T14, reset stages kept apart in synthesis
+     - placement
+     - -50.5 (estimate)
+     - -403.7
+     - 41.1
+     - not run
+     - not run
+     - 3,353 (top cells)
+     - same record
+   * - T16
+     - T15 with the partition views of its clock stage (C2)
+     - clock trees and timing repair, propagated clocks
+     - -232.4 (estimate)
+     - -2,700.0
+     - 9.2 (FF)
+     - not run
+     - not run
+     - not recorded
+     - same record
+   * - T17
+     - T16 routed globally
+     - stopped after global route
+     - -1,446.7 (estimate)
+     - -2,525,500.5
+     - not read
+     - 767
+     - not run
+     - not recorded
+     - same record
+   * - T18
+     - placement density 0.30, sweep flags out of the west fence, C2 views
+     - clock trees; global route stopped during its extra iterations
+     - -176.1 (estimate)
+     - -2,248.7
+     - 10.0 (FF)
+     - not known
+     - not run
+     - 3,429 (top cells)
+     - same record
+   * - T19
+     - T18 placement with the views of the routed partition (F1)
+     - clock trees and timing repair, propagated clocks
+     - -160.9 (placement wires)
+     - -1,881.9
+     - 10.0 (FF)
+     - not run
+     - not run
+     - not recorded
+     - same record
+   * - T20
+     - ECO round on T12 with its sign-off parasitics, reworked stage
+     - repair done, detailed route stopped (DRT-0206)
+     - -429.9 (from -1,198.9)
+     - -10,493.0
+     - 10.0 (FF)
+     - not run
+     - 58 router markers when stopped
+     - not recorded
+     - same record

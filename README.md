@@ -10,13 +10,19 @@ each 16-byte sector its own code so that a sector-aligned write needs no
 read. The specification is in doc/ (start with doc/plan.rst and
 doc/interface.rst).
 
-![Top level placed around the partition abstracts (run T7)](runs/darwen_ecc_place_t7.png)
+![Top level placed with its clock pin on the north edge (run T18)](runs/darwen_ecc_place_t18.png)
 
-The design is not signed off. Both levels are placed with their timing at
-SS within 5% of the period, and the scan chains are stitched at placement.
-The clock tree, routing and final stages exist as scripts but have not taken
-the current RTL to GDS, and no whole sign-off run has been made. At both
-levels the function checks (lock, design, bench, coverage and mutants) pass.
+The design is not signed off, and RTL freeze is not declared. The partition
+has been taken once from synthesis to GDS with the make targets, on the RTL
+of commit 12bd3da (runs P9 to F1 in runs/): it routes with no global route
+overflow and no router marker, misses setup at SS by 115 ps and hold at FF by
+6 ps, and its sign-off run is listed below. The top has been placed and its
+clock trees built on the routed partition's views (run T19), but not routed.
+A review of the plan's later changes then found that the two codes lay too
+close together for sparse data (design review R24 to R29). The RTL, the
+reference model and both testbenches were changed for it in commit 6704de0,
+so the whole pass has to be repeated on that RTL. At both levels the
+function checks (lock, design, bench and mutants) pass on the current RTL.
 
 ## Targets and measured results
 
@@ -26,34 +32,37 @@ levels the function checks (lock, design, bench, coverage and mutants) pass.
 | sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | ea000cb, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | ea000cb, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 931ed5e, sign-off run of lock, design and bench on a clean checkout (darwen_ecc bench, run bist) | met on RTL |
-| core clock, partition, placed at SS | 0.937 ns, WNS about -47 ps or better at placement | WNS -31.0 ps, TNS -127 ps, no global route overflow, with the chains stitched | e4eb21a, run P7 in runs/ | placement only; the clock stage stopped in hold repair |
-| core clock, top, placed at SS | 0.937 ns, WNS about -47 ps or better at placement | WNS -29.5 ps, TNS -241 ps | RTL of 12bd3da on the P6 view, run T7 in runs/ | placement only; modes not closed |
+| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | extracted: WNS -115.1 ps, TNS -4,841 ps at SS, hold 6.2 ps at SS and -6.0 ps at FF (func, capture and bist alike; shift met); placed on the current RTL: WNS -27.0 ps, after its clock stage -91.0 ps | 12bd3da RTL with the flow of 02e9935, run F1; current RTL 6704de0, runs P10 and C5 | open: clock gate enables behind `dfi_cmd_ready` and the tracker's selects |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | after its clock stage on the routed partition's views: WNS -160.9 ps, TNS -1,882 ps, hold 25.1 ps at SS and 10.0 ps at FF (placement wires) | 12bd3da RTL, flow of 02e9935, run T19 | open: not routed; `dfiN_cmd_ready` misses by about 160 ps |
 | partition size | planned 26,000 cells (limit 52,000) | 44,123 cells, 9,491 flops after synthesis | 12bd3da, run P6 | above the estimate (review finding R18) |
 | top's own logic | planned 12,000 cells (limit 24,000) | 10,374 cells, 3,329 flops after synthesis | 931ed5e, runs T2 and T5 | met |
-| partition starting utilization | 54% | 53.80% (core 101.09 x 168.48 um) | 12bd3da, run P6 | met |
-| SLVT share | at most 28% of cells | 0% at both levels (scripts/check_slvt.tcl on the placed databases) | 12bd3da, runs P6 and T7 | met at placement |
-| partition routing layers | M1 to M6 | M1 to M6 in the flow settings | floorplan check | met at placement |
-| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart), shift simulation passed on all 16; top: 4 chains of 784 to 785 flops with 4 lockup latches, passed with all 132 block chains on an earlier placement | e4eb21a, run P7 (partition); top from a trial placement without the ring change | stitched at placement; not yet on a routed netlist |
-| RTL coverage | 90% of lines and branches | partition 100% and 100%; block 100% and 99.1% | RTL and benches of 12bd3da, sign-off coverage runs | met on RTL |
-| all four modes closed at SS and FF | | not run | | open |
-| static IR drop | 0.4% partition, 2.0% top | not run | | open |
-| DRC and LVS | | not run by sign-off; the router left 0 markers on a trial route of the top (older RTL and placement) | run T12 in runs/ | open |
+| partition starting utilization | 54% | 53.88% (core 97.20 x 174.96 um, with an 8.64 um channel above the macro columns) | 880c0fa, run P9 | met |
+| SLVT share | at most 28% of cells | 0% of 54,349 cells in the routed partition (scripts/check_slvt.tcl); 0% at the top at placement | run F1; run T7 | met |
+| partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check passed on the routed partition | run F1 and its sign-off run S1 | met |
+| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart), ordered by clock leaf after the tree, shift simulation passed on all 16 on the final netlist; top: 4 chains of 784 to 785 flops with 4 lockup latches, passed with all 132 block chains on an earlier placement | run F1 (partition, `make ecc_part-scan-sim SCAN_DB=build/ecc_part/final.odb`); top from a trial placement | partition met on the routed netlist; top not yet routed |
+| RTL coverage | 90% of lines and branches | partition: sign-off's coverage check passed (3 of 3); block 100% and 99.1% | partition: RTL and bench of 12bd3da, sign-off run S1; block: 12bd3da | met on the RTL of 12bd3da; not yet run on 6704de0 |
+| all four modes closed at SS and FF | | partition: shift met (setup 4.3 ns, hold 27.4 ps at SS and 5.8 ps at FF); func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top: not routed | run F1 | open |
+| static IR drop | 0.4% partition, 2.0% top | partition: sign-off's ir check stopped, because the final netlist has the ports split into bits by synthesis; top: not run on a routed top | run S1 | open |
+| DRC and LVS | | partition: LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck), and DRC passed (3 of 3: the deck ran on 40 of the 198 windows, and 18,846 markers in 14 rules that stock blocks also break were not judged); the router left 0 markers | run S1 on F1 | met at the partition (RTL of 12bd3da); top not routed |
 
 Figures from the benches rest on the behavioural macro models, and every
-timing figure rests on the macros' typical-only views, estimated wires and
-ideal clocks, so both are estimates. Mutants on the RTL of commit 12bd3da:
-the partition bench caught 30 of 30 and 20 of 20 in control logic, and the
-block bench 29 of 30 and 20 of 20. The block's survivor changes the write
-buffer's slot choice only when slots 0 to 39 are all in use, which the
-partition never reaches (22 at most in the bench), so the upper slots of the
-write buffer are unused. The ring node guarantees progress but no fairness
-between tags (doc/interface.rst, section Register ring).
+timing figure rests on the macros' typical-only views, so both are estimates.
+The routed partition's figures use extracted wires, the top's use placement
+wires and the partition's views. Mutants on the RTL of commit 6704de0: the
+partition bench caught 50 of 50, and the block bench all but one. The
+block's survivor changes the write buffer's slot choice only when slots 0 to
+47 are all in use, which the partition never reaches (about 28 at most at
+depth 16), so the upper slots of the write buffer are unused. The ring node
+guarantees progress but no fairness between tags (doc/interface.rst, section
+Register ring). The worst register clock pin slew of the routed partition is
+70.2 ps at SS and 54.9 ps at TT, where sign-off's limit of 60 ps applies.
 The open items are listed in signoff/pending and in the run records.
 
 ## Using the repository
 
 You need the installed tools of this machine: Yosys (with read_slang),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with
+docutils and NumPy (the reference model's search of sparse lines), the ASAP7 platform
 in `$FLOW_HOME`, rumur for `make model`, and `signoff`, the sign-off command,
 which judges every result. Only SIGNOFF PASS from `signoff` counts as signed
 off.
@@ -69,12 +78,18 @@ databases there.
 | `make -f mk/bench.mk depth-runs` | the partition bench at TRACKER_DEPTH 8 and 32 | about 5 minutes |
 | `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
 | `make darwen_ecc-place ABSTRACT_SOURCE=build/ecc_part/place.odb` | partition views from its placement, top synthesis, floorplan, grid and placement (without the variable the views come from the routed partition) | about 30 minutes |
-| `make ecc_part-final`, `make darwen_ecc-final` | clock tree, routing, ECO and final stage of each level (first versions; the partition's clock stage stops in hold repair on the current RTL) | hours, not yet run through |
+| `make ecc_part-final` | the partition's clock tree, global and detailed routing, timing ECO, final database, netlist, SPEF, GDS and timing of every mode at SS and FF; the ECO round stops in its detailed route for now (signoff/pending), and `ECC_PART_FINAL_SOURCE=route` finishes the routed database without it | about 3 hours on four cores (placement 20 minutes, clock tree 26, global route 14, detailed route 90) |
+| `make darwen_ecc-final` | the partition's views from its final database, then the top's clock trees, routing, final timing, IR drop and GDS | hours |
+| `make signoff` | everything above from a clean checkout, the sign-off command on both levels, and the project's own scripts on the final layouts (floorplan and chain check, SLVT share, channel widths, flat timing, shift simulation of both levels, four-state run); it keeps going after a failure and fails if any step failed | most of a working day; stages whose inputs are unchanged are reused |
+| `make handoff` | GDS, netlist, SPEF, LEF, Liberty, SDC by mode and chain definitions of both levels in `build/handoff`, with checksums | minutes after `make signoff` |
 | `make ecc_part-scan-sim`, `make darwen_ecc-scan-sim` | chain definitions and the shift simulation of each level, on the placed database unless `SCAN_DB` names another | about 3 and 30 minutes |
 | `make checks-ecc_part`, `make checks-darwen_ecc`, `make flat-timing` | SLVT share, channel widths and flat timing across both levels on the final databases | minutes, 40 for flat timing |
 
 `signoff run signoff/ecc_part.toml` and `signoff run signoff/darwen_ecc.toml`
-run the whole sign-off of each level. Give `--only` runs their own `--out`.
+run the whole sign-off of each level (`make ecc_part-signoff` and
+`make darwen_ecc-signoff` run them on the final layouts). The partition's
+takes about 40 minutes on four cores, most of it in DRC and the mutants.
+Give `--only` runs their own `--out`.
 
 ## Layout of the repository
 
