@@ -280,6 +280,16 @@ with the RTL and benches of 12bd3da:
    PASS  drc          3 of 3 items passed
            note: the deck ran on 40 of the die's 198 windows; --seed draws others
 
+The run ended::
+
+   SIGNOFF FAIL ecc_part (not signed off): 21 passed; failed: gatesim, structure, power, ir, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Clocks (20 of 20, the register clock pin slew included), constrained,
+exceptions, sdc, crossings, corners, parasitics, macros, bench, coverage,
+mutants, rtl and goals passed as well. The record check failed because
+``runs/signoff.csv`` has no row yet, and the run took 51 minutes on four
+cores.
+
 Sign-off's slack agrees with the flow's own final timing to the tenth of a
 picosecond. The power, IR and gate simulation checks could not run, because
 synthesis splits the partition's ports into bits (``splitnets -ports``) and

@@ -244,7 +244,7 @@ column is the router's own marker count, since no sign-off deck has run.
      - same record
    * - S1
      - whole sign-off run on F1
-     - sign-off: lvs, drc, equiv, routing, grid and placement pass; slack, electrical and structure fail; power, ir and gatesim stopped
+     - SIGNOFF FAIL: 21 checks pass (lvs, drc, equiv, routing, clocks among them); slack, electrical, structure, power, ir, gatesim and record fail
      - -115.1
      - -4,841
      - -6.0 (FF)

@@ -44,6 +44,7 @@ function checks (lock, design, bench and mutants) pass on the current RTL.
 | all four modes closed at SS and FF | | partition: shift met (setup 4.3 ns, hold 27.4 ps at SS and 5.8 ps at FF); func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top: not routed | run F1 | open |
 | static IR drop | 0.4% partition, 2.0% top | partition: sign-off's ir check stopped, because the final netlist has the ports split into bits by synthesis; top: not run on a routed top | run S1 | open |
 | DRC and LVS | | partition: LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck), and DRC passed (3 of 3: the deck ran on 40 of the 198 windows, and 18,846 markers in 14 rules that stock blocks also break were not judged); the router left 0 markers | run S1 on F1 | met at the partition (RTL of 12bd3da); top not routed |
+| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 21 checks passed, failed gatesim, structure, power, ir, slack, electrical and record; top: not run | RTL of 12bd3da, run S1 on F1 | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
