@@ -7,7 +7,8 @@ SS with the 28 ps uncertainty and 5% derates (10% on the typical-only macros).
 Placement rows use estimated wires and ideal clocks, so their hold only shows
 that no path is absurdly short. Rows from the clock stage on use propagated
 clocks and give hold at FF, and routed rows use extracted wires. The DRC
-column is the router's own marker count, since no sign-off deck has run.
+column is the router's own marker count, except in the rows of sign-off
+runs, which give the deck's.
 
 .. list-table::
    :header-rows: 1
