@@ -88,8 +88,13 @@ step "mapping logic at $period_ps ps"
 abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
+# Split buses into bits, keeping the top's ports as buses
+# Split top ports are written as escaped bit names, which the gate-level
+# simulations, power and IR analysis cannot link under the RTL's ports.
+splitnets -ports A:top %n
+splitnets
+
 # Tie constants and buffer feedthroughs
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell [kit_cell TIEHIx1] H -locell [kit_cell TIELOx1] L
 insbuf -buf [kit_cell BUFx2] A Y

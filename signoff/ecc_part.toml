@@ -70,3 +70,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# The partition keeps its registered reset in every mode (design review R23)
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset register is used in every mode and scan loads it directly, so test_mode has no load inside the partition; the port stays so that every partition has the interface's test controls"

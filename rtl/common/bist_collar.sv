@@ -22,9 +22,23 @@ module bist_collar #(
 
   // Decode the operation for this macro
   assign in_range = (DEPTH > 64) || (address[7:6] == 2'b00);
-  assign write = in_range && (op == 2'b01);
-  assign read = in_range && (op == 2'b10);
-  assign macro_address = address[ADDRESS_BITS-1:0];
+
+  // Register it beside the macro
+  // The operation arrives straight from the partition's BIST port, so each macro's write, read and
+  // address selects start at a local flop instead of one register shared across the partition.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      write <= in_range && (op == 2'b01);
+      read <= in_range && (op == 2'b10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_address <= address[ADDRESS_BITS-1:0];
+  end
 
   // Compare one cycle after the read
   always_ff @(posedge clk) begin

@@ -73,6 +73,13 @@ module dfi_gearbox (
   logic         output_free;
   logic         block_write;
   logic         block_read;
+  logic         direct_idle;
+  logic         command_idle;
+  logic         write_idle;
+  logic         direct_after;
+  logic         command_after;
+  logic         write_after;
+  logic         select_direct;
   logic         take_direct;
   logic         take_command;
   logic         take_write;
@@ -112,7 +119,8 @@ module dfi_gearbox (
 
   // Choose the next command
   // The ready input feeds this logic unregistered because the handshake needs it in the same cycle.
-  // Keep it to a few gates in front of the output registers and clock gate enables.
+  // Both outcomes are worked out from registered state, so ready only picks one of them in front of
+  // the output registers and clock gate enables.
   assign accepted = dfi_cmd_valid && dfi_cmd_ready;
   assign output_free = !dfi_cmd_valid || accepted;
   assign block_write = accepted && dfi_cmd_write;
@@ -120,10 +128,20 @@ module dfi_gearbox (
 
   // Gate the choice with the registered reset only, so that the raw reset pin reaches just the output registers.
   // A command taken in the first reset cycle is never presented and is cleared by the reset one edge later.
-  assign take_direct = direct_valid && output_free && !block_write && !reset;
-  assign take_command = !take_direct && command_valid && output_free && !reset
-                        && (command_write ? (encoded_valid && !block_write) : !block_read);
-  assign take_write = take_direct || (take_command && command_write);
+  assign direct_idle = direct_valid && !reset;
+  assign command_idle = !direct_idle && command_valid && !reset && (!command_write || encoded_valid);
+  assign write_idle = direct_idle || (command_idle && command_write);
+
+  // Choices once the presented command is accepted, which blocks the same direction for a cycle
+  assign direct_after = direct_valid && !dfi_cmd_write && !reset;
+  assign command_after = !direct_after && command_valid && !reset
+                         && (command_write ? (encoded_valid && !dfi_cmd_write) : dfi_cmd_write);
+  assign write_after = direct_after || (command_after && command_write);
+
+  assign select_direct = dfi_cmd_valid ? direct_after : direct_idle;
+  assign take_direct = dfi_cmd_valid ? (dfi_cmd_ready && direct_after) : direct_idle;
+  assign take_command = dfi_cmd_valid ? (dfi_cmd_ready && command_after) : command_idle;
+  assign take_write = dfi_cmd_valid ? (dfi_cmd_ready && write_after) : write_idle;
 
   // A write is taken from the pipeline exactly when it offers one
   assign take_second_half = direct_valid ? direct_line[639:320] : encoded_line[639:320];
@@ -150,15 +168,15 @@ module dfi_gearbox (
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (take_direct || take_command || reset),
+    .enable      ((dfi_cmd_valid ? (dfi_cmd_ready && (direct_after || command_after)) : (direct_idle || command_idle)) || reset),
     .test_enable (test_enable),
     .gated_clk   (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    dfi_cmd_write <= take_write && !reset;
-    dfi_cmd_addr <= take_direct ? direct_address : command_address;
-    command_rmw_q <= take_direct && !reset;
+    dfi_cmd_write <= (select_direct || command_write) && !reset;
+    dfi_cmd_addr <= select_direct ? direct_address : command_address;
+    command_rmw_q <= select_direct && !reset;
     command_entry_q <= direct_entry;
   end
 
@@ -169,7 +187,7 @@ module dfi_gearbox (
 
   clock_gate u_wrdata_gate (
     .clk         (clk),
-    .enable      (block_write || take_write),
+    .enable      (dfi_cmd_valid ? (dfi_cmd_ready && (dfi_cmd_write || write_after)) : write_idle),
     .test_enable (test_enable),
     .gated_clk   (wrdata_clk)
   );

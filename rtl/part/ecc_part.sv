@@ -73,8 +73,6 @@ module ecc_part #(
   // BIST port registers
   logic         bist_active_q;
   logic         bist_active_previous_q;
-  logic [1:0]   bist_op_q;
-  logic [7:0]   bist_addr_q;
   logic [1:0]   bist_background_q;
   logic         bist_invert_q;
   logic [63:0]  bist_pattern;
@@ -203,12 +201,10 @@ module ecc_part #(
     if (reset) begin
       bist_active_q <= 1'b0;
       bist_active_previous_q <= 1'b0;
-      bist_op_q <= 2'b00;
       bist_lock_q <= 1'b0;
     end else begin
       bist_active_q <= bist_active;
       bist_active_previous_q <= bist_active_q;
-      bist_op_q <= bist_op;
       if (bist_active_q) begin
         bist_lock_q <= 1'b1;
       end
@@ -216,7 +212,6 @@ module ecc_part #(
   end
 
   always_ff @(posedge clk) begin
-    bist_addr_q <= bist_addr;
     bist_background_q <= bist_background;
     bist_invert_q <= bist_invert;
     bist_expected_q <= bist_pattern;
@@ -328,8 +323,8 @@ module ecc_part #(
     .convert_all    (convert_all),
     .convert_region (convert_region),
     .bist_clear     (bist_clear),
-    .bist_op        (bist_op_q),
-    .bist_addr      (bist_addr_q),
+    .bist_op        (bist_op),
+    .bist_addr      (bist_addr),
     .bist_pattern   (bist_pattern),
     .bist_expected  (bist_expected_q),
     .bist_fail      (table_bist_fail)
@@ -396,8 +391,8 @@ module ecc_part #(
     .read_data      (buffer_read_data),
     .read_mask      (buffer_read_mask),
     .bist_clear     (bist_clear),
-    .bist_op        (bist_op_q),
-    .bist_addr      (bist_addr_q),
+    .bist_op        (bist_op),
+    .bist_addr      (bist_addr),
     .bist_pattern   (bist_pattern),
     .bist_expected  (bist_expected_q),
     .bist_fail      (buffer_bist_fail)
