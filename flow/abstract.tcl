@@ -81,98 +81,21 @@ if {$routed} {
 }
 
 # Write the timing model
-# Synthesis splits the partition's ports, so the tools write every bit as
-# a pin of its own with escaped brackets. The views are rewritten with
-# plain bit names, and the Liberty groups them into buses, so that they
-# match the RTL's bus ports at the top.
+# Synthesis keeps the partition's bus ports, so the model's pins come in
+# bus groups that match the RTL's ports at the top.
 set lib_file $view_dir/${design}_$tag.lib
-write_timing_model -library_name ${design}_$tag -cell_name $design $lib_file.split
-set in [open $lib_file.split]
-set text [string map {"\\\[" "\[" "\\\]" "\]"} [read $in]]
+write_timing_model -library_name ${design}_$tag -cell_name $design $lib_file
+set in [open $lib_file]
+set buses [regexp -all {\n\s*bus\s*\(} [read $in]]
 close $in
-
-# Find each pin group and its closing brace
-set pins {}
-set start 0
-while {[regexp -indices -start $start {\n(\s*)pin\("([^"]+)"\)\s*\{} $text whole indent name]} {
-    set depth 0
-    for {set at [lindex $whole 1]} {$at < [string length $text]} {incr at} {
-        set char [string index $text $at]
-        if {$char eq "\{"} {
-            incr depth
-        } elseif {$char eq "\}"} {
-            incr depth -1
-            if {$depth == 0} {
-                break
-            }
-        }
-    }
-    lappend pins [list [expr {[lindex $whole 0] + 1}] $at [string range $text {*}$name]]
-    set start $at
+if {$buses == 0} {
+    fail "$lib_file has no bus group, so the top cannot connect its bus ports"
 }
-
-# Gather the bits of each bus
-set buses {}
-foreach pin $pins {
-    lassign $pin first last name
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-        dict lappend buses $base [list $bit $first $last]
-    }
-}
-
-# Rebuild the cell with bus groups
-set types {}
-set body ""
-set at 0
-set done {}
-foreach pin $pins {
-    lassign $pin first last name
-    if {![regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-        continue
-    }
-    append body [string range $text $at [expr {$first - 1}]]
-    set at [expr {$last + 1}]
-    if {[dict exists $done $base]} {
-        continue
-    }
-    dict set done $base 1
-    set bits [lsort -integer -decreasing -index 0 [dict get $buses $base]]
-    set high [lindex $bits 0 0]
-    set low [lindex $bits end 0]
-    regexp {direction\s*:\s*(\w+)} [string range $text $first $last] -> direction
-    append types "  type (\"${base}_type\") {\n    base_type : array;\n    data_type : bit;\n"
-    append types "    bit_width : [llength $bits];\n    bit_from : $high;\n    bit_to : $low;\n    downto : true;\n  }\n"
-    append body "bus(\"$base\") {\n      bus_type : \"${base}_type\";\n      direction : $direction;\n"
-    foreach entry $bits {
-        lassign $entry bit bit_first bit_last
-        append body "      [string range $text $bit_first $bit_last]\n"
-    }
-    append body "    }"
-}
-append body [string range $text $at end]
-set cell_at [string first "  cell (" $body]
-if {$cell_at < 0} {
-    set cell_at [string first "cell(" $body]
-}
-if {$cell_at < 0 || [dict size $done] == 0} {
-    fail "no cell or no bus found in $lib_file.split"
-}
-set out [open $lib_file w]
-puts -nonewline $out "[string range $body 0 [expr {$cell_at - 1}]]$types[string range $body $cell_at end]"
-close $out
-file delete $lib_file.split
-step "wrote $lib_file with [dict size $done] buses"
+step "wrote $lib_file with $buses buses"
 
 # Write the layout abstract once, from the slow session
 if {$corner eq "slow"} {
     set lef_file $view_dir/$design.lef
-    write_abstract_lef -bloat_occupied_layers $lef_file.split
-    set in [open $lef_file.split]
-    set text [string map {"\\\[" "\[" "\\\]" "\]"} [read $in]]
-    close $in
-    set out [open $lef_file w]
-    puts -nonewline $out $text
-    close $out
-    file delete $lef_file.split
+    write_abstract_lef -bloat_occupied_layers $lef_file
     step "wrote $lef_file"
 }

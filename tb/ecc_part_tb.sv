@@ -18,6 +18,10 @@ module ecc_part_tb;
   localparam int REGISTER_LIMIT = 16;
   localparam logic [31:0] STATUS_MASK = 32'h007F_3F03;
 
+  // BIST words that the reset cases fill with zeros and then target
+  localparam int RESET_WORD_FIRST = 16;
+  localparam int RESET_WORDS = 2 * RESET_CYCLES;
+
   // Throughput window
   localparam int WINDOW_CYCLES = 10000;
 
@@ -218,7 +222,7 @@ module ecc_part_tb;
       ready_watch <= 1'b0;
     end else if (reset_seen) begin
       reset_seen <= 1'b0;
-      ready_watch <= !scramble;
+      ready_watch <= !scramble && bist_active !== 1'b1;
       release_cycle <= cycle;
       if (sch_req_ready === 1'b1 && !scramble)
         fail("sch_req_ready high as the reset ends");
@@ -1921,6 +1925,139 @@ module ecc_part_tb;
     drain();
   endtask
 
+  // Wait for the partition to drain before sending operations
+  task automatic wait_bist_idle();
+    int waited;
+    waited = 0;
+    while (bist_idle !== 1'b1) begin
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail("bist_idle never rose");
+        return;
+      end
+    end
+  endtask
+
+  // Raise bist_active from low, which clears bist_fail
+  task automatic bist_restart();
+    bist_active = 1'b0;
+    tick(2);
+    bist_active = 1'b1;
+    wait_bist_idle();
+  endtask
+
+  // Write zeros to the words under test and read them back clean
+  task automatic bist_zero_words();
+    for (int i = 0; i < RESET_WORDS; i++)
+      bist_operation(2'b01, 8'(RESET_WORD_FIRST + i), 2'b00, 1'b0);
+    for (int i = 0; i < RESET_WORDS; i++)
+      bist_operation(2'b10, 8'(RESET_WORD_FIRST + i), 2'b00, 1'b0);
+    expect_bist_fail(10'h000);
+  endtask
+
+  // Present an operation in every reset cycle after the first and in the first cycle after it.
+  // Writes store 64'hF0F0_F0F0_F0F0_F0F0 and reads expect a third pattern, so an executed
+  // read mismatches whether or not an earlier write went through.
+  task automatic bist_ops_in_reset(bit reads_last);
+    logic [7:0] addr;
+    bit read;
+    rst_n = 1'b0;
+    bist_op = 2'b00;
+    tick();
+    for (int step = 0; step < RESET_CYCLES; step++) begin
+      addr = 8'(RESET_WORD_FIRST + step + (reads_last ? 0 : RESET_CYCLES));
+      read = (step % 2 == 1) == reads_last;
+      if (step == RESET_CYCLES - 1)
+        rst_n = 1'b1;
+      bist_addr = addr;
+      if (read) begin
+        bist_op = 2'b10;
+        bist_background = step < 2 ? 2'b01 : 2'b10;
+        bist_invert = step >= 2;
+      end else begin
+        bist_op = 2'b01;
+        bist_background = 2'b11;
+        bist_invert = 1'b1;
+      end
+      tick();
+    end
+    bist_op = 2'b00;
+  endtask
+
+  // Check the words under test after a reset that carried operations
+  task automatic bist_check_after_reset(string label);
+    if (bist_fail !== 10'h000)
+      fail($sformatf("%s: bist_fail %b after reads presented in reset", label, bist_fail));
+    if (bist_active === 1'b1)
+      wait_bist_idle();
+    else
+      bist_restart();
+    for (int i = 0; i < RESET_WORDS; i++)
+      bist_operation(2'b10, 8'(RESET_WORD_FIRST + i), 2'b00, 1'b0);
+    tick(8);
+    if (bist_fail !== 10'h000)
+      fail($sformatf("%s: bist_fail %b reading back zeros, a write presented in reset reached a macro",
+                     label, bist_fail));
+  endtask
+
+  // Unlock the port with a plain core reset and run traffic
+  task automatic bist_traffic_after();
+    bist_active = 1'b0;
+    reset_core();
+    wait_ready();
+    reg_expect(10'h200, 32'h1, STATUS_MASK);
+    feed(100, 1, 32, 50, 40);
+    drain();
+  endtask
+
+  // Present operations in reset with bist_active high and low.
+  // The partition clears bist_fail in a core reset, and again after it while bist_active is still
+  // high, so an executed read can show in bist_fail only in the cases with bist_active low.
+  task automatic bist_reset_cases();
+    bit locked_ready;
+    for (int reads_last = 0; reads_last < 2; reads_last++) begin
+      $display("bist: %0s last in reset, bist_active high", reads_last ? "read" : "write");
+      bist_restart();
+      bist_zero_words();
+      bist_ops_in_reset(1'(reads_last));
+      locked_ready = 1'b0;
+      for (int i = 0; i < SWEEP_LIMIT; i++) begin
+        tick();
+        locked_ready |= sch_req_ready === 1'b1;
+      end
+      if (locked_ready)
+        fail("sch_req_ready rose after a core reset with bist_active high");
+      bist_check_after_reset("bist_active high");
+      bist_traffic_after();
+    end
+
+    for (int reads_last = 0; reads_last < 2; reads_last++) begin
+      $display("bist: %0s last in reset, bist_active low", reads_last ? "read" : "write");
+      bist_restart();
+      bist_zero_words();
+      bist_active = 1'b0;
+      tick(4);
+      bist_ops_in_reset(1'(reads_last));
+      wait_ready();
+      reg_expect(10'h200, 32'h1, STATUS_MASK);
+      bist_check_after_reset("bist_active low");
+      bist_traffic_after();
+    end
+
+    $display("bist: traffic straight after a reset that carried operations");
+    bist_restart();
+    bist_zero_words();
+    bist_active = 1'b0;
+    tick(4);
+    bist_ops_in_reset(1'b1);
+    wait_ready();
+    feed(100, 1, 32, 50, 40);
+    drain();
+    if (bist_fail !== 10'h000)
+      fail($sformatf("bist_fail %b after traffic that followed operations in reset", bist_fail));
+  endtask
+
   task automatic test_bist();
     int waited;
     $display("bist: sub-line writes and reads in flight with ready low");
@@ -1997,6 +2134,8 @@ module ecc_part_tb;
       bist_during_burst(delay, 1, 1'b1);
     feed(100, 1, 32, 50, 40);
     drain();
+
+    bist_reset_cases();
   endtask
 
   initial begin
