@@ -46,6 +46,7 @@ module darwen_ecc_tb;
   localparam int READY_FIRST = 256;
   localparam int READY_LAST = 300;
   localparam int BIST_LIMIT = 20000;
+  localparam int TRACKER_DEPTH = 16;
 
   // Partition rate with alternating reads and full-line writes
   localparam int RATE_WINDOW = 2000;
@@ -1168,6 +1169,75 @@ module darwen_ecc_tb;
              longest, request_limit, longest_service, service_limit, ring_idle_slots);
   endtask
 
+  // Mode words over the ring
+  task automatic write_mode_half(int p, int word, bit upper, logic [31:0] value);
+    ring_expect(1'b1, part_register(p, {1'b0, 8'(word), upper}), value, RING_OK);
+    parts[p].mode_words[word][32 * upper +: 32] = value;
+  endtask
+
+  task automatic check_mode_word(int p, int word);
+    logic [63:0] expected;
+    expected = parts[p].mode_words[word];
+    ring_expect(1'b0, part_register(p, {1'b0, 8'(word), 1'b0}), '0, RING_OK, expected[31:0], '1);
+    ring_expect(1'b0, part_register(p, {1'b0, 8'(word), 1'b1}), '0, RING_OK, expected[63:32], '1);
+  endtask
+
+  // Write each half of a word alternately as its complement and as value, and read both halves
+  // back after the last six writes. Every bit is then written as 0 and 1 and also kept as 0 and 1
+  // while the other half of its word is written. The word ends as value.
+  task automatic mode_word_bits(int p, int word, logic [63:0] value);
+    write_mode_half(p, word, 1'b0, ~value[31:0]);
+    write_mode_half(p, word, 1'b1, ~value[63:32]);
+    write_mode_half(p, word, 1'b0, value[31:0]);
+    check_mode_word(p, word);
+    write_mode_half(p, word, 1'b1, value[63:32]);
+    check_mode_word(p, word);
+    write_mode_half(p, word, 1'b0, ~value[31:0]);
+    check_mode_word(p, word);
+    write_mode_half(p, word, 1'b1, ~value[63:32]);
+    check_mode_word(p, word);
+    write_mode_half(p, word, 1'b0, value[31:0]);
+    check_mode_word(p, word);
+    write_mode_half(p, word, 1'b1, value[63:32]);
+    check_mode_word(p, word);
+  endtask
+
+  // Partition p uses word 2^p and its complement, so the partitions together walk every bit of the
+  // word address. The two words end as complements, and one sector write to each of their 128
+  // regions then looks up every bit position of a mode word in both modes. A write that finds the
+  // wrong mode sends a DFI read or writes beats that the DRAM model does not expect.
+  task automatic test_mode_bits();
+    int words [2];
+    logic [63:0] value [PARTS];
+    int sector_before [PARTS];
+    int rmw_before [PARTS];
+
+    $display("ring: every bit of two mode words in every partition, written, kept and read back");
+    foreach (value[p]) begin
+      value[p] = {$urandom(), $urandom()};
+      words[0] = 1 << p;
+      words[1] = 255 - words[0];
+      mode_word_bits(p, words[0], value[p]);
+      mode_word_bits(p, words[1], ~value[p]);
+    end
+
+    $display("ring: a sector write to each region of those words");
+    foreach (parts[p]) begin
+      sector_before[p] = parts[p].count_kind[KIND_SECTOR];
+      rmw_before[p] = parts[p].count_kind[KIND_RMW];
+      words[0] = 1 << p;
+      words[1] = 255 - words[0];
+      for (int bit_index = 0; bit_index < 128; bit_index++)
+        void'(parts[p].push_write(line_address(64 * words[bit_index / 64] + bit_index % 64, $urandom_range(4095, 0)),
+                                  random_data(), random_sector_mask()));
+    end
+    drain();
+    foreach (parts[p])
+      $display("ring: partition %0d took %0d sector writes and %0d RMWs in words %0d and %0d",
+               p, parts[p].count_kind[KIND_SECTOR] - sector_before[p], parts[p].count_kind[KIND_RMW] - rmw_before[p],
+               1 << p, 255 - (1 << p));
+  endtask
+
   // Exercise forwarding, retries, tags and split mode-word writes
   task automatic test_ring();
     int tags [8];
@@ -1247,6 +1317,8 @@ module darwen_ecc_tb;
     drain();
     ring_expect(1'b0, BLOCK_STATUS, '0, RING_OK, 32'h10, '1);
     ring_noise = 0;
+
+    test_mode_bits();
   endtask
 
   // Fill, overflow and pop the error log
@@ -1697,6 +1769,8 @@ module darwen_ecc_tb;
       set_mode(p, region, sector_mode);
   endtask
 
+  // Change the mode only while the partitions are idle, since the model's ready changes at once and
+  // the port sees it one edge later
   function automatic void ready_bursts(int mode, int burst_max = 300);
     foreach (parts[p]) begin
       parts[p].ready_mode = mode;
@@ -1760,6 +1834,102 @@ module darwen_ecc_tb;
           void'(parts[p].push_write(line_address(7, next_line[p]), random_data(), '1));
         next_line[p]++;
       end
+  endtask
+
+  // Read PART_STATUS while the partition's DFI is stalled. Every sub-line write that the DRAM model
+  // has seen read and not yet written holds a tracker entry. Every entry holds a slot, but the
+  // merged line that the gearbox holds may already have given its slot back.
+  task automatic check_part_status(int p, output int entries, output int slots);
+    logic [1:0] status;
+    logic [31:0] rdata;
+    ring_access(1'b0, part_register(p, 10'h200), '0, status, rdata);
+    entries = rdata[13:8];
+    slots = rdata[22:16];
+    if (status != RING_OK)
+      fail($sformatf("PART_STATUS of partition %0d answered with status %0d", p, status));
+    else if ((rdata & ~32'h007F_3F00) != 32'h1)
+      fail($sformatf("PART_STATUS of partition %0d reads %h in traffic", p, rdata));
+    else if (entries < parts[p].rmw_in_flight || entries > TRACKER_DEPTH || slots + 1 < entries || slots > 64)
+      fail($sformatf("partition %0d shows %0d tracker entries and %0d slots in use with %0d sub-line writes in flight",
+                     p, entries, slots, parts[p].rmw_in_flight));
+  endtask
+
+  // Queue a full write, and a sector write over it where the region is in sector mode
+  task automatic push_full_write(int p, bit [33:0] addr);
+    void'(parts[p].push_write(addr, random_data(), '1));
+    if (parts[p].line_sector_mode(addr))
+      void'(parts[p].push_write(addr, random_data(), random_sector_mask()));
+  endtask
+
+  // Keep the tracker full and writes queued behind it in every partition, with dfi_cmd_ready in
+  // short bursts between stalls. Slots then free in another order than they were taken, and later
+  // requests take them while their neighbours are still in use.
+  task automatic test_deep_slots(int rounds);
+    int base;
+    int waited;
+    int entries;
+    int slots;
+    int most_entries [PARTS];
+    int most_slots [PARTS];
+    bit [33:0] lines [$];
+
+    $display("traffic: tracker full and writes queued behind it, %0d stalls with dfi_cmd_ready bursts between", rounds);
+    foreach (parts[p]) begin
+      most_entries[p] = 0;
+      most_slots[p] = 0;
+    end
+    ready_bursts(1, 12);
+    for (int round = 0; round < rounds; round++) begin
+      base = 600 + 64 * round;
+
+      // Queue 16 sub-line writes with full writes between them
+      for (int i = 0; i < 16; i++) begin
+        lines.push_back(line_address(i % 4, base + i));
+        foreach (parts[p])
+          void'(parts[p].push_write(line_address(i % 4, base + i), random_data(), random_partial_mask()));
+        if (i % 3 == 1) begin
+          lines.push_back(line_address(i % 4, base + 32 + i));
+          foreach (parts[p])
+            push_full_write(p, line_address(i % 4, base + 32 + i));
+        end
+      end
+
+      // Stall once the tracker is full and queue full writes behind it
+      waited = 0;
+      while (fewest_rmw_in_flight() < TRACKER_DEPTH && waited < 300) begin
+        tick();
+        waited++;
+      end
+      hold_ready_low(1);
+      for (int i = 0; i < 8; i++) begin
+        lines.push_back(line_address(i % 4, base + 16 + i));
+        foreach (parts[p])
+          push_full_write(p, line_address(i % 4, base + 16 + i));
+      end
+      tick(100);
+      foreach (parts[p]) begin
+        check_part_status(p, entries, slots);
+        if (entries > most_entries[p])
+          most_entries[p] = entries;
+        if (slots > most_slots[p])
+          most_slots[p] = slots;
+      end
+      hold_ready_low(0);
+      tick($urandom_range(60, 10));
+    end
+    drain();
+    ready_bursts(0);
+
+    foreach (parts[p]) begin
+      $display("traffic: partition %0d held at most %0d tracker entries and %0d write buffer slots", p,
+               most_entries[p], most_slots[p]);
+      if (most_entries[p] != TRACKER_DEPTH)
+        fail($sformatf("partition %0d never filled its tracker", p));
+    end
+    foreach (lines[i])
+      foreach (parts[p])
+        void'(parts[p].push_read(lines[i]));
+    drain();
   endtask
 
   task automatic test_traffic();
@@ -1884,6 +2054,8 @@ module darwen_ecc_tb;
       for (int i = 0; i < 36; i++)
         void'(parts[p].push_read(line_address(0, 400 + i)));
     drain();
+
+    test_deep_slots(6);
 
     $display("traffic: a request to the line of each tracker entry");
     for (int entry = 0; entry < 16; entry++) begin
