@@ -4,21 +4,22 @@ SHELL := /bin/bash
 JOBS ?= 4
 LEVELS := ecc_part darwen_ecc
 
-.PHONY: all ci ci-function ci-flow doc clean signoff signoff-steps signoff-scripts handoff
+.PHONY: all ci ci-function $(addprefix ci-function-,$(LEVELS)) ci-flow doc clean signoff signoff-steps signoff-scripts handoff
 all: ci
 
 include $(wildcard mk/*.mk)
 
-# Checks of every landing: function at both levels, the partition's flow through
-# placement with its early sign-off and floorplan check, and the top's early run
+# Checks of every landing: function and coverage at both levels, the partition's
+# flow through placement with its early sign-off and floorplan check, and the
+# top's early run
 ci: doc model-selftest x-check ci-function ci-flow
 	@echo "ci: every check passed"
 
-ci-function:
-	@for level in $(LEVELS); do \
-	  echo "ci: design, bench and mutants of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$$level.function || exit 1; \
-	done
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@echo "ci: design, bench, mutants and coverage of $*"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/$*.function
 
 # The top's early run takes the partition's views from its placement, so
 # that CI stops at placement at both levels.

@@ -74,7 +74,7 @@ databases there.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make -j3 ci` | the test command: documents, model self-test, four-state run, lock, design, bench and mutants at both levels, the partition's flow through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist | about 45 minutes, over the 20 minutes aimed at (the partition's placement takes about 20 and the top's early run about 21 after it) |
+| `make -j4 ci` | the test command: documents, model self-test, four-state run, lock, design, bench, mutants and coverage at both levels, the partition's flow through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist | about 50 minutes, over the 20 minutes aimed at (the partition's placement takes about 20 and the top's early run about 21 after it, while both levels' function checks run beside them) |
 | `make model` | both Murphi ordering models (outside CI) | about 3 minutes |
 | `make -f mk/bench.mk depth-runs` | the partition bench at TRACKER_DEPTH 8 and 32 | about 5 minutes |
 | `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
