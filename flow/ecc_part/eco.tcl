@@ -2,34 +2,70 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set eco_script [file normalize [info script]]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Extract one saved stage and stop
+# The ECO runs this part in a session of its own. Extraction rewrites the
+# wire of every net in the order of the net's tree and does not keep the
+# detailed router's geometry, so the round of run E1, which extracted the
+# database it went on to route, handed the router 55,990 rewritten nets
+# and it stopped on one that no repair had touched.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    set stage $::env(ECO_EXTRACT)
+    open_stage $stage
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/$stage.spef
+    step "wrote $stage.spef"
+    exit 0
+}
+
+# Extract a saved stage in a second session and read it at both corners
+# Each corner reads the SPEF on its own, since one read annotates only
+# the first corner and leaves fast-corner hold a few ps off.
+proc read_extracted {stage} {
+    step "extracting $stage.odb in a second session"
+    if {[catch {exec env ECO_EXTRACT=$stage openroad -no_init -threads [thread_count] -exit $::eco_script >@ stdout 2>@ stderr} message]} {
+        fail "extraction of $stage.odb stopped: $message"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$stage.spef
+    }
+}
+
+# Return hold at each corner with the test controls free, so that shift paths count too
+proc hold_figures {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set figures {}
+    foreach corner {slow fast} {
+        dict set figures hold_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $figures
+}
+
+# Return the endpoints that miss setup
+proc setup_misses {} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [$path_end pin]]
+    }
+    return [lsort -unique $pins]
+}
+
 open_stage route {slow fast}
 set ::clock_tree_built 1
 read_constraints func
-set reports $build_dir/reports
-file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use [get_lib_cells $kit_dont_use]
 set block [ord::get_db_block]
 
-# Extract the routed wires for both corners
-# Each corner reads the SPEF on its own, since one read annotates only
-# the first corner and leaves fast-corner hold a few ps off.
-step "extracting the routed design"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef_file $build_dir/eco_input.spef
-write_spef $spef_file
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef_file
-}
-
-# Time hold with the test controls free, so that shift paths count too
-set before [slack_figures]
-unset_case_analysis [get_ports {scan_en test_mode}]
-foreach corner {slow fast} {
-    dict set before hold_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
-}
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Time the routed design
+read_extracted route
+set before [dict merge [slack_figures] [hold_figures]]
+set misses_before [setup_misses]
 step "routed: $before"
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_before.txt
@@ -109,6 +145,71 @@ dict for {name net} $changed {
 }
 step "rerouting [dict size $changed] nets"
 
+# Remove the wires that are cut on a pin at a gcell line
+# The router saves a wire that crossed the edge of one of its windows as
+# two paths that meet on the edge. Routing incrementally, it counts a pin
+# under such a cut in the window beyond the edge, where the pin may have
+# no access point, and stops on DRT-1231. These nets are routed again with
+# the changes.
+set grid [$block getGCellGrid]
+set grid_lines {}
+foreach x [$grid getGridX] {
+    dict set grid_lines x$x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_lines y$y 1
+}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set cut_on_pin {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+
+    # Collect the path ends that lie on a gcell line
+    set cuts {}
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+        set points [list [odb::dbWirePath_point_get $path]]
+        while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+            lappend points [odb::dbWirePathShape_point_get $path_shape]
+        }
+        foreach point $points {
+            set x [$point getX]
+            set y [$point getY]
+            if {[dict exists $grid_lines x$x] || [dict exists $grid_lines y$y]} {
+                lappend cuts $x $y
+            }
+        }
+    }
+    if {![llength $cuts]} {
+        continue
+    }
+
+    # Keep the net when no cut lies on one of its pins
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+        foreach {x y} $cuts {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                dict set cut_on_pin [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $cut_on_pin {
+    odb::dbWire_destroy [$net getWire]
+}
+step "rerouting [dict size $cut_on_pin] more nets whose wires are cut on a pin"
+
 # Route the changes, then refill
 global_route -end_incremental
 filler_placement [concat [kit_fill_cells decap] [kit_fill_cells filler]]
@@ -127,15 +228,94 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [read $in]]
     close $in
 }
+step "detailed route left $violations violations"
 check_placement
 check_supplies
 
-set figures {}
+# Check that every signal net has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    fail "[llength $unrouted] nets have no wires after the ECO route, for example [lrange $unrouted 0 4]"
+}
+
+# Time the routed ECO
+save_stage eco_routed
+read_extracted eco_routed
+set routed [dict merge [slack_figures] [hold_figures]]
+set routed_misses [llength [setup_misses]]
+step "after the ECO route: $routed"
+
+# Swap the cells of setup misses to their faster twins
+# Routing about 600 nets again moves slack by up to 3 ps, which took 13
+# endpoints that had next to none below zero in run E3. The kit's L and R
+# twins of a cell differ only in the threshold layer, so a swap keeps every
+# pin and wire in place and the extracted wires stay valid. The global
+# router must take the swaps in incremental mode, or its callback crashes
+# (signal 11 in addDirtyNet).
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -skip_last_gasp
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        incr swapped
+    }
+}
+set after [dict merge [slack_figures] [hold_figures]]
+set misses_after [setup_misses]
+set new_misses {}
+foreach pin $misses_after {
+    if {$pin ni $misses_before} {
+        lappend new_misses $pin
+    }
+}
+step "after $swapped swaps: $after"
+report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.txt
+
+# Write the figures before and after
+set figures $after
 foreach {key value} $before {
     dict set figures before_$key $value
 }
+foreach {key value} $routed {
+    dict set figures routed_$key $value
+}
+dict set figures setup_misses_before [llength $misses_before]
+dict set figures routed_setup_misses $routed_misses
+dict set figures setup_misses [llength $misses_after]
+dict set figures new_setup_misses [llength $new_misses]
 dict set figures eco_changed_nets [dict size $changed]
+dict set figures eco_cut_on_pin_nets [dict size $cut_on_pin]
+dict set figures vt_swapped_cells $swapped
 dict set figures drc_violations $violations
 write_figures $build_dir/eco.figures $figures
-step "ECO rerouted [dict size $changed] nets with $violations violations left"
+
+# Stop on anything the round had to clear
+if {$violations > 0} {
+    fail "the ECO route left $violations violations, see reports/eco_drc.rpt"
+}
+foreach corner {slow fast} {
+    if {[dict get $after hold_${corner}_ps] < 0} {
+        fail "hold at $corner is [dict get $after hold_${corner}_ps] ps after the ECO"
+    }
+}
+if {[llength $new_misses]} {
+    fail "[llength $new_misses] endpoints miss setup after the ECO and did not before, for example [lrange $new_misses 0 4]"
+}
+
+# Keep the checked database as the stage's result
+step "ECO rerouted [expr {[dict size $changed] + [dict size $cut_on_pin]}] nets with no violations left"
 save_stage eco
+file delete $build_dir/eco_routed.odb
