@@ -321,3 +321,245 @@ Not run or not checked
   that T18 ran only in comments.
 - Shift, capture and BIST modes were not timed apart. The clock stage repairs
   hold with the test controls free.
+
+Global route without overflow, run T21
+--------------------------------------
+
+T21 started again from synthesis, because synthesis now keeps the top's
+bus ports. The netlist has 10,348 cells (3,334 flops), and every port was
+found by name in each stage: the floorplan placed the same 9,152 north,
+5,752 south, 84 west and 65 east pins as T18, the constraints matched
+every port pattern without a warning, and scan stitching found the four
+top chains (786 flops each). Nothing in the top's scripts named the escaped
+bit form, since ``place.tcl`` and ``scan_trace.tcl`` accept both.
+
+A global route of T18's clock database with five extra iterations ended with
+59,294 overflow. The congestion report and the nets behind it gave two
+causes.
+
+The first was the west-zone fence. It held the registers of the ring node,
+TAP, register bus, error log and BIST controller, but only 14 of their
+gates, because a gate joined it only when every other pin on its nets was
+already inside. The placer could not put the other 7,000 gates inside an
+exclusive fence, so it put them just east of it, at the west end of the
+strip above ``u_part0``. On T18's placement 4,534 nets crossed the fence edge,
+and the error log's select and hold logic accounted for most of the nets
+with overflow in that corner::
+
+   _01428_: u_error_log.arrive_report\[201\]$_DFF_P_/SI @20.6,176.8
+            _12972_/A1 (OAI21x1) @94.0,187.7  _09509_/C2 (OA222x2) @82.7,187.7
+
+The floorplan now gives each gate to the side of its nearest registers: a
+search through the gates from every register and partition pin, in which
+each gate takes the side that reaches it first, and the side with more
+neighbours on a tie. Clock, reset and enable nets of more than 20 pins take
+no part. A test of the rule "join when all neighbours are inside, repeated
+to a fixed point" absorbed nothing, because every gate of the top is linked
+to every other through some common net.
+
+The second was the channels. The placer spread 2,520 cells into the
+channels between partitions at mid-height (``y`` of 30 to 150 um), most of
+them repeaters that ``repair_design`` and timing-driven placement put on the
+straight line between their pins. The partitions own M1 to M6, so a wire
+from one channel to the next has no horizontal layer over the partition::
+
+   net22575: place22575/Y @716.0,106.1  wire24172/A @826.9,106.7
+
+The floorplan now removes the rows of every channel (the west channel
+included) from the partitions' bottom edge to 10.8 um below their top, so
+the channels carry only north-south wires, and registers that talk to a
+partition's north pins can still stand in the channel's top. Removing the
+rows stopped the legalizer twice (DPL-0036, on 73 repeaters at placement
+and 17 tree buffers at the clock stage), because repair and tree buffers
+can still land where no row is. Each legalization now allows 20 um across
+and 180 um up or down, and a tree buffer in the west channel below its rows,
+or west of the die edge, joins the fence.
+
+===========================================  ================  ======================
+figure                                       T18               T21
+===========================================  ================  ======================
+gates held in the west fence                 14                5,467
+nets across the fence edge (floorplan)       4,410             817
+top cells in the channels at y 30 to 150 um  2,520             0
+placement WNS and TNS at SS                  -52.5, -448.9     -52.0, -1,260.7
+top cells and cell area after placement      30,254, 3,429     29,732, 3,387
+hold buffers at the clock stage              2,459             740
+clock stage WNS and TNS at SS                -176.1, -2,248.7  -159.1, -1,913.1
+clock stage worst hold, SS and FF            32.2, 10.0        29.9, 10.0
+overflow after five extra iterations         59,294            315
+overflow at the end                          not known         0 (7 extra iterations)
+global route wire length                     1,034,636 um*     865,980 um
+strip's busiest cut, wires and tracks        615 of 819*       552 of 819
+WNS and TNS at SS after global route         not read          -217.8, -4,007.0
+===========================================  ================  ======================
+
+The figures marked * come from the five-iteration route of T18 and from
+T17's global route. T18's placement and clock figures use the views of the partition's clock
+stage (C2), and T21's those of the routed partition (F1), so the clock
+stage is best compared with T19 (WNS -160.9 ps, 141 hold buffers). T21 needs
+more hold buffers, because the one tap of ``u_part0`` now drives 2,059
+registers spread over the whole fence rather than its east third.
+
+The 315 overflow left after five iterations were all on one repeater net
+from the south band to the strip across ``u_part2`` (``net25263``), and the
+full route removed it::
+
+   Total          9405065       1399874           14.88%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 865980 um
+
+The stage's own count of congested gcells read 119, because it found the
+report of T17 still on disk, and the router writes none when nothing
+overflows. The routing stage now deletes that report first. The worst
+setup paths after global route are again the ``dfiN_cmd_ready`` inputs of
+the partitions (-217.8 ps at ``u_part3``).
+
+Detailed route and final stage, run T21
+---------------------------------------
+
+The detailed route was resumed from the global route
+(``make darwen_ecc-route ROUTE_STAGES=resume``) and took 1 hour 28 minutes
+on four cores. It went from 7,498 markers after the first pass to 421 after
+the fourth, 77 after the eighth and none at the end::
+
+   [19:19:27] darwen_ecc route: detailed route left 0 markers
+   [19:20:03] darwen_ecc route: nothing enters the fuse keep-out
+
+The signal wire is 809,446 um long (11,128 um of it on M7) with 349,766
+vias, against 874,688 um and 404,148 vias in T12. The final stage
+(``make darwen_ecc-final``) wrote the database, netlist and SPEF, timed each
+mode at SS and FF with the extracted wires, solved the grid and streamed
+the GDS with the partition's GDS of F1 merged (158,975,586 bytes, no orphan
+cell). All figures are in ps:
+
+=======  ==========  ===========  ==========  ==========  ==========
+mode     WNS SS      TNS SS       WNS FF      hold SS     hold FF
+=======  ==========  ===========  ==========  ==========  ==========
+func     -232.6      -3,976.0     49.4        17.9        -7.1
+shift    464.1       0.0          701.8       -189.1      -159.4
+capture  -232.6      -3,976.0     49.4        17.9        -7.1
+bist     -232.6      -3,976.0     49.4        17.9        -7.1
+=======  ==========  ===========  ==========  ==========  ==========
+
+The setup misses in func, capture and BIST are the partitions' own input
+paths. Every ``dfiN_cmd_ready`` input misses (-170.4 to -232.6 ps), and
+``sch6_req_valid`` and ``sch7_req_valid`` follow at -122.3 and -130.9 ps.
+The F1 partition takes ``dfi_cmd_ready`` deep into its clock gate enables,
+which the partition's RTL of 5286852 changes, so these figures will move
+with the new partition. The worst hold paths at FF are one stage of the
+error-log pipeline of partition 6 (-7.1 ps) and the ``dfi7_wrdata`` outputs
+of ``u_part7`` (-5.9 ps and less).
+
+Shift mode misses hold at the scan ports. The chains' input and output
+delays count from a reference register of ``clk`` whose clock arrives at
+about 620 ps at SS. The worst path ends at ``scan_out[130]``, launched by a
+``ring_clk`` flop at the end of that chain whose clock arrives at 153 ps
+(-189.1 ps), and the inputs miss by up to 45 ps where the first flop of a
+chain sits on a later leaf than the reference::
+
+   618.05   bist_fail_map[54]$_SDFFE_PP0P_/CLK (reference)
+   647.26 v scan_in[130] (in)
+   647.26 v u_error_log.entry[43]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+   679.62 ^ u_error_log.entry[43]$_DFFE_PP_/CLK
+   -44.87   slack (VIOLATED)
+
+The clock stage repairs hold with the func constraints and the test
+controls free, and the scan ports are false paths there, so these paths were
+never repaired.
+
+The IR step read 8.9 mV on VDD (1.27%) and 6.7 mV on VSS (0.96%), under the
+top grid's 2.0% share, with the partitions at 54.6 mW each from the plan's
+density, since no partition power figure exists yet.
+
+.. image:: darwen_ecc_route_t21.png
+   :width: 100%
+
+ECO round on T21 (T22)
+----------------------
+
+``make darwen_ecc-eco`` ran on ``route.odb`` of T21 with the final stage's
+SPEF as the parasitics of both corners (``ECO_SPEF_DIR`` pointing at copies
+named ``SS.spef`` and ``FF.spef``), on one core while the sign-off trial held
+the other three. The repair resized 204 cells and inserted 471 hold buffers,
+and 1,108 nets were ripped up::
+
+   [19:37:22] darwen_ecc eco: before: SS WNS -232.6 ps, TNS -3976.0 ps, hold SS 17.9 ps, FF -7.1 ps
+   [19:39:55] darwen_ecc eco: 554 new or resized cells, 1108 nets to route again
+   [19:40:04] darwen_ecc eco: 0 more nets with new guides ripped up
+
+The stage now also rips up every net whose guides the incremental global
+route changed, which found none here. The detailed route then assigned
+tracks to the whole design (157,874 vertical wire pieces) and had done 10%
+of its first pass after six minutes, so it would have needed a full
+routing time on one core. It was stopped, and no ECO database exists. The
+round's detailed route does not limit itself to the ripped nets, so a
+round costs as much as the routing stage and needs all four cores.
+
+Sign-off trial on T21
+---------------------
+
+``signoff run signoff/darwen_ecc.toml --only timing,layout -j 3 --out
+build/signoff/darwen_ecc.trial`` ran on the T21 final database with three
+jobs, since the ECO round held the fourth core at first. These checks had
+reported when the session ended:
+
+===========  ======  ================================================================
+check        result  figure
+===========  ======  ================================================================
+antenna      N/A     the kit has no antenna rules
+placement    PASS    4 of 4 items
+grid         PASS    7 of 7 items
+macros       PASS    7 of 7 items
+parasitics   PASS    3 of 3 items
+corners      PASS    17 of 17 items
+power        PASS    5 of 5 items, ``ecc_part`` counted only from its Liberty
+routing      PASS    6 of 6 items
+ir           PASS    2 of 2 items
+slack        FAIL    57 of 72 items, see below
+electrical   FAIL    0 of 25 items, see below
+===========  ======  ================================================================
+
+The slack failures are the paths of the final stage's table. Setup misses
+at ``dfi7_cmd_ready`` (-207.5 ps at SS, 36 endpoints, -2.537 ns in all, and
+-32.4 ps at TT) in func and capture, hold misses at FF on the error-log
+stage of partition 6 (-7.1 ps), and shift hold misses at the scan ports
+(``scan_out[130]`` -169.3 ps at SS, -142.4 ps at FF, ``scan_in[130]`` -64.6
+ps at SS). The sign-off's port drivers and loads move these figures a
+little from the final stage's.
+
+Every electrical item fails, on two causes:
+
+- Slew, 187 pins at SS (139 at TT, 147 at FF) in every mode. The worst are
+  the TAP's unused asynchronous sets, tied high through one TIEHIx1 that
+  synthesis leaves for the whole netlist, which drives 102 pins over 76 um
+  (0.954 ns against 0.32 ns). The placement stage now runs
+  ``repair_tie_fanout`` after the port buffers, which gave 101 TIEHIx1 and
+  4 TIELOx1 cells on the power-grid database of T21, each in the fence of
+  the cell it feeds. No placement has run with it yet.
+- Capacitance, one pin in every mode: the lockup latch at the end of top
+  chain 130 (``scan_lockup_130_0/Q``, 51.6 fF against 46.08 fF).
+
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` were still in their
+per-port audit sessions when the run was stopped at the end of the session
+(the session for func at SS had run 56 minutes and written 109,421 rows),
+so they gave no verdict, and the whole sign-off run was not started. An
+early run on T21's placement (``--early build/darwen_ecc/place.odb``) passed
+``lock`` and ``placement`` (taps judged on all 29,732 cells with the cut
+channel rows) and was stopped in the same audit sessions.
+
+Not run or not checked in T21
+-----------------------------
+
+- The partition views are those of the routed F1 partition, built from the
+  RTL before 5286852, while the top's netlist comes from the current RTL.
+  Its ports are the same. The partition's SRAM macros have typical-only
+  models, so timing through them is an estimate.
+- The new partition on the current RTL had not written its final database
+  when the session ended, so the top was not rerun on its views.
+- The ECO round wrote no database, so the final stage and the sign-off trial
+  ran on ``route.odb``.
+- DRC and LVS of the merged GDS were not run, and neither was the whole
+  sign-off run.
+- ``repair_tie_fanout`` in the placement stage was tried only on the power
+  grid's database, not through a placement.
+- Shift-mode hold at the scan ports is not repaired by any stage.
+- The IR step loads each partition at 54.6 mW from the plan's density.

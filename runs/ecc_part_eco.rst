@@ -13,8 +13,7 @@ Extraction rewrote the routing
 E1 extracted the routed database in the session that went on to repair and
 route it. ``extract_parasitics`` orders each wire from its driver before it
 measures it and writes the ordered wire back into the database, and the
-result is not the router's geometry (OpenROAD bug report 11471 shows the
-same on another kit). On R2 it rewrote the wires of 55,990 of the 56,009
+result is not the router's geometry. On R2 it rewrote the wires of 55,990 of the 56,009
 nets. The port net ``sch_req_wdata[192]``, for example, went from 99 wire
 entries to 19. E1's router then found broken nets all over the die:
 

@@ -361,7 +361,7 @@ set_dont_touch [get_nets [lmap inst $trunk_buffers {[[$inst findITerm Y] getNet]
 
 # Legalize the new buffers
 step "[adopt_fence_cells $block] cells inside the west fence joined it"
-detailed_placement
+detailed_placement -max_displacement {20 180}
 check_placement -verbose
 
 # Put the scan chains in order by clock leaf
@@ -390,7 +390,7 @@ step "hold repair done, [llength [$block getInsts]] instances"
 
 # Legalize the repair
 step "[adopt_fence_cells $block] cells inside the west fence joined it"
-detailed_placement
+detailed_placement -max_displacement {20 180}
 check_placement -verbose
 
 # Release the trunk and connect every supply pin

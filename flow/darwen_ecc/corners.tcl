@@ -55,6 +55,22 @@ proc adopt_fence_cells {block} {
     }
     set group [$block findGroup west_zone]
     set fence [lindex [$region getBoundaries] 0]
+
+    # Find the west channel below its rows
+    # A cell there has no legal site nearer than the fence, so it joins it,
+    # and so does a cell that the tree builder put west of the die edge.
+    set channel_east ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$channel_east eq "" || [$box xMin] < $channel_east} {
+                set channel_east [$box xMin]
+                set channel_bottom [$box yMin]
+                set channel_top [expr {[$box yMax] - [ord::microns_to_dbu $::channel_open_height]}]
+            }
+        }
+    }
+
     set adopted 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -63,7 +79,11 @@ proc adopt_fence_cells {block} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
+        set inside [expr {$x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]}]
+        if {$channel_east ne "" && $x <= $channel_east && $y >= $channel_bottom && $y <= $channel_top} {
+            set inside 1
+        }
+        if {$inside} {
             $group addInst $inst
             incr adopted
         }

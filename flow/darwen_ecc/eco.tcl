@@ -34,10 +34,18 @@ set old_masters {}
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
+proc net_guides {net} {
+    return [lsort [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+}
 set old_pins {}
+set old_guides {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set old_pins [$net getName] [net_pins $net]
+        dict set old_guides [$net getName] [net_guides $net]
     }
 }
 
@@ -98,11 +106,28 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {20 180}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
+
+# Rip up the nets that the global router gave new guides
+# A net that the repair touched and then restored keeps its pins, but the
+# router routes it again, and the detailed route joined the new guides to
+# the old wire and left pieces unreached (DRT-0206).
+set ripped [llength $changed_nets]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $old_guides $name] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[dict get $old_guides $name] ne [net_guides $net]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend changed_nets $net
+    }
+}
+step "[expr {[llength $changed_nets] - $ripped}] more nets with new guides ripped up"
 
 # Fill the rows again
 # The fill goes in ahead of the detailed route, as in the routing stage.

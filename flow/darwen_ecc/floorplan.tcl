@@ -119,33 +119,53 @@ foreach inst [$block getInsts] {
 }
 set west_flops [dict size $west_members]
 
-# Absorb the gates between fenced registers, two levels deep
-foreach pass {1 2} {
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $west_members $name] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set inside 1
+# Give each gate to the side of its nearest registers
+# Only the registers were held at first, and the 7,000 gates of the
+# west-zone units sat just outside the fence at the strip's west end, so
+# 4,400 nets crossed its east edge and the global route overflowed there.
+# Each gate now takes the side of the registers or partitions that reach it
+# in the fewest gates. Where both sides reach it at once, the side with
+# more neighbours wins and an even count stays outside. Clock, reset and
+# enable nets over 20 pins carry no vote.
+set side {}
+set frontier {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $west_members $name]} {
+        dict set side $name 1
+        lappend frontier $inst
+    } elseif {[$master isBlock] || [regexp {^(DFF|SDF|DLL)} [$master getName]]} {
+        dict set side $name -1
+        lappend frontier $inst
+    }
+}
+while {[llength $frontier]} {
+    set votes {}
+    foreach inst $frontier {
+        set vote [dict get $side [$inst getName]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
                 continue
             }
             foreach other [$net getITerms] {
                 set other_name [[$other getInst] getName]
-                if {$other_name ne $name && ![dict exists $west_members $other_name]} {
-                    set inside 0
-                    break
+                if {![dict exists $side $other_name]} {
+                    dict incr votes $other_name $vote
                 }
             }
-            if {!$inside} {
-                break
-            }
         }
-        if {$inside} {
-            dict set west_members $name 1
-        }
+    }
+    set frontier {}
+    dict for {name vote} $votes {
+        dict set side $name [expr {$vote > 0 ? 1 : -1}]
+        lappend frontier [$block findInst $name]
+    }
+}
+dict for {name vote} $side {
+    if {$vote > 0} {
+        dict set west_members $name 1
     }
 }
 
@@ -158,6 +178,27 @@ dict for {name unused} $west_members {
     $group addInst [$block findInst $name]
 }
 step "west zone fence holds $west_flops registers and [expr {[dict size $west_members] - $west_flops}] gates"
+
+# Count the nets that cross the fence edge
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set inside 0
+    set outside [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $west_members [[$iterm getInst] getName]]} {
+            incr inside
+        } else {
+            incr outside
+        }
+    }
+    if {$inside && $outside} {
+        incr crossing
+    }
+}
+step "$crossing nets cross the west zone fence"
 
 # Place each partition's own pins straight above or below it
 # A port whose net reaches exactly one partition pin goes on the edge
@@ -319,6 +360,69 @@ foreach row [$block getRows] {
     incr trimmed
 }
 step "trimmed $trimmed rows at the keep-out"
+
+# Leave the channels beside the partitions without rows below their tops
+# The partitions own every horizontal layer, so a gate or repeater that the
+# placer spread into a channel at mid-height reached its neighbours only
+# through the strip or over a partition, and those wires overflowed the
+# global route around u_part0. Rows stay in the top of each channel for
+# the bus registers and their taps, and in the south band.
+set gaps {}
+set previous_east [lindex $west_box 2]
+foreach entry [lsort -dictionary -index 0 $partitions] {
+    set box [[lindex $entry 1] getBBox]
+    lappend gaps [list $previous_east [$box xMin]]
+    set previous_east [$box xMax]
+}
+set cut_bottom [ord::microns_to_dbu $part_y]
+set cut_top [ord::microns_to_dbu [expr {$strip_bottom - $channel_open_height}]]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $cut_bottom || [$box yMax] > $cut_top} {
+        continue
+    }
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach gap $gaps {
+        lassign $gap gap_x0 gap_x1
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece x0 x1
+            if {$x1 <= $gap_x0 || $x0 >= $gap_x1} {
+                lappend kept $piece
+                continue
+            }
+            if {$x0 < $gap_x0} {
+                lappend kept [list $x0 $gap_x0]
+            }
+            if {$x1 > $gap_x1} {
+                lappend kept [list $gap_x1 $x1]
+            }
+        }
+        set pieces $kept
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+        continue
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    lassign [$row getOrigin] row_x row_y
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        set first [expr {($x0 - $row_x + $spacing - 1) / $spacing}]
+        set sites [expr {($x1 - $row_x) / $spacing - $first}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$index $site [expr {$row_x + $first * $spacing}] $row_y $orient HORIZONTAL $sites $spacing
+            incr index
+        }
+    }
+    incr removed
+}
+step [format "channels without rows from y %.3f to %.3f um, %d rows cut" $part_y [ord::dbu_to_microns $cut_top] $removed]
 
 # Insert taps
 tapcell -distance 25 \

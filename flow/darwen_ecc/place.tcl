@@ -24,6 +24,38 @@ file mkdir $report_dir
 buffer_ports -inputs -outputs -buffer_cell [kit_cell BUFx2]
 step "ports buffered, [llength [$block getInsts]] instances"
 
+# Give every tied pin a tie cell of its own
+# Synthesis leaves a single tie cell for each value, and the TAP's unused
+# asynchronous sets (102 pins) then hung on one TIEHIx1 with 0.95 ns of
+# slew at SS. Each new tie cell joins the fence of the cell it feeds.
+foreach cell {TIEHIx1 TIELOx1} {
+    set master [[ord::get_db] findMaster [kit_cell $cell]]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            repair_tie_fanout -separation 0.5 [get_lib_pins [kit_cell $cell]/[$mterm getName]]
+        }
+    }
+}
+set tie_cells 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr tie_cells
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set group [[$iterm getInst] getGroup]
+            if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+step "$tie_cells tie cells"
+
 # Swap in the scan flops before placement, so that the placer sees their size
 source $flow_root/flow/scan_swap.tcl
 global_connect
@@ -34,10 +66,11 @@ global_connect
 # partition p's report and fail pipelines (stage 0 arrives in the west zone)
 # is held at (s + 1) / (depth + 1) of the way from the west zone to the
 # partition's middle, in a band of the north strip of its own, while the
-# placer and the timing repair run. The ring output registers are held just
-# east of the west zone, beside the ring node's logic, so that the flit's
-# decode stays on the input side and the register to port path is only the
-# buffered wire to the east edge. The legalizer settles them all at the end.
+# placer and the timing repair run. The ring output registers are held in
+# the south band just east of the west zone, beside the ring node's logic,
+# so that the flit's decode stays on the input side and the register to
+# port path is only the buffered wire along the band to the east edge.
+# The legalizer settles them all at the end.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -91,8 +124,8 @@ dict for {key members} $stage_members {
 }
 set index 0
 foreach inst $ring_out_members {
-    set x [on_grid [expr {$west_edge + int((2.0 + ($index % 8) * 3.24) * $micron)}] [$core xMin] $site_width]
-    set y [on_grid [expr {[$core yMin] + int(10.0 * $micron) + ($index / 8) * 4 * $row_height}] [$core yMin] $row_height]
+    set x [on_grid [expr {$west_edge + int((2.0 + ($index % 12) * 2.16) * $micron)}] [$core xMin] $site_width]
+    set y [on_grid [expr {[$core yMin] + ($index / 12) * $row_height}] [$core yMin] $row_height]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held $inst
@@ -148,7 +181,9 @@ foreach inst $held {
 }
 
 # Legalize
-detailed_placement
+# Repair puts some buffers on the straight line between their pins, which
+# can fall in a channel below its rows, up to 170 um from a legal site.
+detailed_placement -max_displacement {20 180}
 check_placement -verbose
 step "legal placement"
 

@@ -39,12 +39,15 @@ if {$stages eq "resume"} {
     # Route globally
     set_global_routing_layer_adjustment [join $signal_layers -] 0.25
     step "global route from $source_stage"
+    file delete $report_dir/groute_congestion.rpt
     global_route -allow_congestion -verbose \
         -congestion_report_file $report_dir/groute_congestion.rpt \
         -guide_file $build_dir/route.guide
 
     # Read the strip's overflow
     # The router lists only congested gcells, so no report means no overflow.
+    # An earlier run's report is removed above, since it would be read as
+    # this run's.
     set figures [read_figures $build_dir/floorplan.txt]
     set strip_bottom [dict get $figures north_strip_bottom_um]
     set strip_top [dict get $figures north_strip_top_um]

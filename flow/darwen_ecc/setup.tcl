@@ -34,6 +34,7 @@ set south_band_height 4.32
 set north_strip_height 29.97
 set fuse_keepout_size 40.0
 set partition_count 8
+set channel_open_height 10.8
 
 # Pins
 set edge_pin_depth 0.3
