@@ -1,8 +1,9 @@
 # Scan chain definitions and shift simulation
 
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-SCAN_OPENROAD := taskset -c 0-3 $(or $(OPENROAD),openroad) -no_init -threads 4 -exit
-SCAN_SIMULATE := taskset -c 0-3 python3 scripts/scan_shift.py --jobs 4
+SCAN_CPUS ?= 0-3
+SCAN_OPENROAD := taskset -c $(SCAN_CPUS) $(or $(OPENROAD),openroad) -no_init -threads 4 -exit
+SCAN_SIMULATE := taskset -c $(SCAN_CPUS) python3 scripts/scan_shift.py --jobs 4
 
 # Databases to read, placed by default
 # SCAN_DB names the database of whichever level is run, for example

@@ -494,8 +494,8 @@ routing time on one core. It was stopped, and no ECO database exists. The
 round's detailed route does not limit itself to the ripped nets, so a
 round costs as much as the routing stage and needs all four cores.
 
-Sign-off trial on T21
----------------------
+Sign-off trial on T21 (T23)
+---------------------------
 
 ``signoff run signoff/darwen_ecc.toml --only timing,layout -j 3 --out
 build/signoff/darwen_ecc.trial`` ran on the T21 final database with three

@@ -283,6 +283,96 @@ runs, which give the deck's.
      - not run
      - 8,056
      - same record
+   * - E2
+     - ECO round on R2, extraction in a second session
+     - stopped in its detailed route (DRT-1231)
+     - -120.6 (before)
+     - -5,062
+     - -5.5 (FF, before)
+     - not run
+     - not run
+     - not recorded
+     - ecc_part timing ECO
+   * - E3
+     - E2 with the wires cut on a pin routed again
+     - routed, stopped by its setup check (13 new misses)
+     - -120.5
+     - -5,235
+     - 5.0 (FF)
+     - not run
+     - 0
+     - not recorded
+     - same record
+   * - E4
+     - E3 with setup regained by flavour swaps
+     - ECO database saved
+     - -120.6
+     - -1,902
+     - 5.0 (FF)
+     - not run
+     - 0
+     - not recorded
+     - same record
+   * - P11
+     - ecc_part, RTL of 5286852 (ready selected last, collar registers, bus ports kept)
+     - placement and global route
+     - -12.5
+     - -52
+     - 16.0
+     - 0
+     - not run
+     - 7,491
+     - ecc_part second full pass
+   * - C6
+     - P11 with its clock stage
+     - clock trees and timing repair, propagated clocks
+     - -48.7
+     - -261
+     - 4.1 (FF)
+     - not run
+     - not run
+     - 8,099
+     - same record
+   * - G6
+     - C6 routed globally, with slew and hold repair
+     - global route
+     - -41.3
+     - -643
+     - -3.2 (FF)
+     - 0
+     - not run
+     - 8,227
+     - same record
+   * - T21
+     - RTL of 5286852 at the top, gates fenced with their registers, channel rows cut, F1 views
+     - detailed route and final stage, extracted
+     - -232.6
+     - -3,976.0
+     - -7.1 (FF)
+     - 0
+     - 0
+     - 3,570 (top cells)
+     - darwen_ecc first pass
+   * - T22
+     - ECO round on T21
+     - stopped in its detailed route (rerouting the whole design)
+     - -232.6 (before)
+     - -3,976.0
+     - -7.1 (FF, before)
+     - not run
+     - not run
+     - not recorded
+     - same record
+   * - T23
+     - sign-off run of timing and layout groups on T21
+     - slack and electrical fail, eight checks pass, four stopped unfinished
+     - -207.5
+     - -2,537
+     - -7.1 (FF)
+     - 0
+     - not run
+     - 3,570 (top cells)
+     - same record
    * - C1
      - ecc_part, placement of P4, clock stage trial
      - clock trees and timing repair, propagated clocks

@@ -1,0 +1,77 @@
+ecc_part second full pass
+=========================
+
+These runs took the partition on the RTL of commit 5286852 from synthesis
+through placement, the clock tree and routing with the make targets, in a
+checkout of its own with an empty build folder (runs P11 and after in
+``runs/index.rst``). The RTL carries the code changes of review findings
+R24 to R29 and two timing changes that the first pass called for. Synthesis
+now keeps the partition's ports as buses.
+
+RTL changes from the first pass
+-------------------------------
+
+The worst setup path of F1 and C5 ran from ``dfi_cmd_ready`` through five
+levels of command selection to the clock gate enables of ``dfi_wrdata`` and
+the second write half. The gearbox now works out its choice for both
+outcomes of the handshake from registered state (the presented command
+accepted, or no command presented), and ``dfi_cmd_ready`` only selects
+between them. The choices are the same in every cycle.
+
+The largest group of failing endpoints after C5 (199 of 414) was the write
+data of the nine register files. Their data selects depended on the BIST
+write decode of one register, ``bist_op_q``, which fanned out across the
+whole partition through three buffers. Each BIST collar now registers its
+own decoded write, read and address from the partition's BIST port, so the
+decode starts at a flop beside its macro. The operation still takes effect
+in the same cycle, and 72 flops were added.
+
+=========================================  ============  ============
+figure                                     P10 and C5    P11 and C6
+=========================================  ============  ============
+cells after synthesis                      44,365        44,420
+flops                                      9,500         9,572
+start utilization                          53.86%        53.85%
+placement WNS at SS (ps)                   -27.0         -12.5
+placement TNS at SS (ps)                   -130          -52
+WNS at SS after the tree (ps)              -239.3        -221.5
+WNS at SS after the clock stage (ps)       -91.0         -48.7
+TNS at SS after the clock stage (ps)       -12,363       -261
+hold buffers in the clock stage            5,312         4,888
+worst register clock pin slew, SS (ps)     118.1         63.1
+=========================================  ============  ============
+
+.. image:: ecc_part_clock_c6.png
+   :alt: Partition after its clock stage, run C6
+   :width: 240
+
+After C6 the worst paths still start at ``dfi_cmd_ready``. Synthesis kept
+four gates between the ready input and the encoded line's clock gate
+enable in ``rmw_pipe`` (-48.7 ps), and the tracker's free and parked entry
+selects follow (-35.2 ps and up)::
+
+   420.0  761.8 ^ input external delay
+          792.0 ^ input8178/Y (BUFx12f_ASAP7_75t_L)
+          879.9 ^ u_gearbox/_15045_/Y (AND4x1_ASAP7_75t_L)
+          911.0 ^ u_gearbox/_15064_/Y (OA211x2_ASAP7_75t_L)
+          937.1 ^ u_gearbox/_15065_/Y (OR2x2_ASAP7_75t_L)
+          960.4 ^ u_gearbox/_15077_/Y (AND2x4_ASAP7_75t_L)
+          992.4 ^ u_pipe/_13124_/Y (OA21x2_ASAP7_75t_L)
+         1028.7 ^ u_pipe/u_encoded_gate/u_cell/ENA (ICGx1_ASAP7_75t_R)
+   -48.7   slack (VIOLATED)
+
+Global route (G6)
+-----------------
+
+The global route had no overflow before or after its repair, which now
+includes slew and capacitance repair on the routed estimates:
+
+.. code-block:: text
+
+   [17:28:16] ecc_part: global route overflow 0
+   [17:28:46] ecc_part: after global route: wns_slow_ps -78.1 hold_slow_ps -18.2 wns_fast_ps 176.1 hold_fast_ps -29.4 tns_ps -19048.8
+   [17:39:45] ecc_part: global route overflow 0
+   [17:40:08] ecc_part: after repair: wns_slow_ps -41.3 hold_slow_ps 11.1 wns_fast_ps 190.5 hold_fast_ps -3.2 tns_ps -643.1
+
+The route after repair reads hold at FF 3.2 ps short, which is left to the
+ECO stage on the extracted layout.

@@ -12,35 +12,34 @@ doc/interface.rst).
 
 ![Top level placed with its clock pin on the north edge (run T18)](runs/darwen_ecc_place_t18.png)
 
-The design is not signed off, and RTL freeze is not declared. The partition
-has been taken once from synthesis to GDS with the make targets, on the RTL
-of commit 12bd3da (runs P9 to F1 in runs/): it routes with no global route
-overflow and no router marker, misses setup at SS by 115 ps and hold at FF by
-6 ps, and its sign-off run is listed below. The top has been placed and its
-clock trees built on the routed partition's views (run T19), but not routed.
-A review of the plan's later changes then found that the two codes lay too
-close together for sparse data (design review R24 to R29). The RTL, the
-reference model and both testbenches were changed for it in commit 6704de0,
-so the whole pass has to be repeated on that RTL. At both levels the
-function checks (lock, design, bench and mutants) pass on the current RTL.
+The design is not signed off. RTL freeze is declared at commit 5286852:
+from there on an RTL change needs a reason from a report, a review or a
+failing test, and CI runs coverage at both levels. The partition on that RTL
+has been taken through placement, the clock tree and routing with the make
+targets (runs P11 to R3 in runs/). The top has been routed to GDS with no
+global route overflow and no router marker (run T21), on the views and GDS
+of the partition's earlier routed pass (run F1, RTL of 12bd3da). Both levels
+still miss setup at SS on paths that start at `dfi_cmd_ready`, and the top
+misses hold in shift mode at its scan ports. The function checks (lock,
+design, bench, mutants and coverage) pass at both levels on the frozen RTL.
 
 ## Targets and measured results
 
 | target | limit | measured | commit and run | state |
 | --- | --- | --- | --- | --- |
-| pipeline throughput, alternating reads and full-line writes | at least 950 lines per 1,000 cycles | 973.8 | ea000cb, sign-off run of lock, design, bench and mutants on a clean checkout (ecc_part bench, run throughput) | met on RTL |
-| sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | ea000cb, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
-| corrected read, DFI to scheduler port | at most 7 cycles | 5 | ea000cb, same run, every read of every run | met on RTL |
-| memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 931ed5e, sign-off run of lock, design and bench on a clean checkout (darwen_ecc bench, run bist) | met on RTL |
+| pipeline throughput, alternating reads and full-line writes | at least 950 lines per 1,000 cycles | 973.8 | 2d58711, CI's sign-off run of lock, design, bench, mutants and coverage on a clean checkout (ecc_part bench, run throughput) | met on RTL |
+| sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | 2d58711, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
+| corrected read, DFI to scheduler port | at most 7 cycles | 5 | 2d58711, same run, every read of every run | met on RTL |
+| memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 2d58711, same run (darwen_ecc bench, run bist) | met on RTL |
 | core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | extracted: WNS -115.1 ps, TNS -4,841 ps at SS, hold 6.2 ps at SS and -6.0 ps at FF (func, capture and bist alike; shift met); placed on the current RTL: WNS -27.0 ps, after its clock stage -91.0 ps | 12bd3da RTL with the flow of 02e9935, run F1; current RTL 6704de0, runs P10 and C5 | open: clock gate enables behind `dfi_cmd_ready` and the tracker's selects |
-| core clock, top | 0.937 ns at SS, hold at SS and FF | after its clock stage on the routed partition's views: WNS -160.9 ps, TNS -1,882 ps, hold 25.1 ps at SS and 10.0 ps at FF (placement wires) | 12bd3da RTL, flow of 02e9935, run T19 | open: not routed; `dfiN_cmd_ready` misses by about 160 ps |
-| partition size | planned 26,000 cells (limit 52,000) | 44,123 cells, 9,491 flops after synthesis | 12bd3da, run P6 | above the estimate (review finding R18) |
-| top's own logic | planned 12,000 cells (limit 24,000) | 10,374 cells, 3,329 flops after synthesis | 931ed5e, runs T2 and T5 | met |
-| partition starting utilization | 54% | 53.88% (core 97.20 x 174.96 um, with an 8.64 um channel above the macro columns) | 880c0fa, run P9 | met |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on the F1 partition's views: WNS -232.6 ps, TNS -3,976 ps at SS, hold 17.9 ps at SS and -7.1 ps at FF (func, capture and bist); shift hold -189.1 ps at SS at the scan ports | RTL of 5286852 at the top, F1 partition, run T21 | open: `dfiN_cmd_ready` into the F1 partitions, shift hold at the scan ports |
+| partition size | planned 26,000 cells (limit 52,000) | 44,420 cells, 9,572 flops after synthesis | 5286852, run P11 | above the estimate (review finding R18) |
+| top's own logic | planned 12,000 cells (limit 24,000) | 10,348 cells, 3,334 flops after synthesis | 5286852, run T21 | met |
+| partition starting utilization | 54% | 53.85% (core 97.63 x 174.96 um, with an 8.64 um channel above the macro columns) | 5286852, run P11 | met |
 | SLVT share | at most 28% of cells | 0% of 54,349 cells in the routed partition (scripts/check_slvt.tcl); 0% at the top at placement | run F1; run T7 | met |
 | partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check passed on the routed partition | run F1 and its sign-off run S1 | met |
 | scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart), ordered by clock leaf after the tree, shift simulation passed on all 16 on the final netlist; top: 4 chains of 784 to 785 flops with 4 lockup latches, passed with all 132 block chains on an earlier placement | run F1 (partition, `make ecc_part-scan-sim SCAN_DB=build/ecc_part/final.odb`); top from a trial placement | partition met on the routed netlist; top not yet routed |
-| RTL coverage | 90% of lines and branches | partition: sign-off's coverage check passed (3 of 3); block 100% and 99.1% | partition: RTL and bench of 12bd3da, sign-off run S1; block: 12bd3da | met on the RTL of 12bd3da; not yet run on 6704de0 |
+| RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% and 99.1% | 2d58711, CI's sign-off run on a clean checkout | met |
 | all four modes closed at SS and FF | | partition: shift met (setup 4.3 ns, hold 27.4 ps at SS and 5.8 ps at FF); func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top: not routed | run F1 | open |
 | static IR drop | 0.4% partition, 2.0% top | partition: sign-off's ir check stopped, because the final netlist has the ports split into bits by synthesis; top: not run on a routed top | run S1 | open |
 | DRC and LVS | | partition: LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck), and DRC passed (3 of 3: the deck ran on 40 of the 198 windows, and 18,846 markers in 14 rules that stock blocks also break were not judged); the router left 0 markers | run S1 on F1 | met at the partition (RTL of 12bd3da); top not routed |
