@@ -265,9 +265,13 @@ def main():
     cells = cells_used(arguments.netlist)
     models = write_cell_models(cells, arguments.build)
     ports = module_ports(arguments.netlist[0], arguments.design)
-    outputs = [name for _, _, name in ports if re.match(r"\\?scan_out\b", name)]
-    if len(outputs) != len(chains):
-        stop(f"{arguments.netlist[0]} has {len(outputs)} scan_out bits, but {len(chains)} chains are defined")
+    outputs = 0
+    for _, width, name in ports:
+        if re.match(r"\\?scan_out\b", name):
+            bounds = re.match(r"\[(\d+):(\d+)\]", width)
+            outputs += abs(int(bounds.group(1)) - int(bounds.group(2))) + 1 if bounds else 1
+    if outputs != len(chains):
+        stop(f"{arguments.netlist[0]} has {outputs} scan_out bits, but {len(chains)} chains are defined")
     bench = write_testbench(arguments.design, ports, chains, arguments.build)
     sources = [arguments.netlist[0]]
     for netlist in arguments.netlist[1:]:
