@@ -75,3 +75,33 @@ includes slew and capacitance repair on the routed estimates:
 
 The route after repair reads hold at FF 3.2 ps short, which is left to the
 ECO stage on the extracted layout.
+
+Detailed route (R3)
+-------------------
+
+The router took G6 down quickly at first, but needed far more iterations
+than R2 for its last markers. Its count after each iteration:
+
+==========  ======  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===
+iteration   0       1      2      3      5      10   15   20   27   33   43
+markers     24,891  7,032  6,640  1,732  1,354  556  67   55   5    1    1
+==========  ======  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===
+
+From the 34th iteration on, one marker was left, and each iteration took up
+to 10 minutes. The route was still running after 3 hours 40 minutes on four
+cores, so the final stage, the ECO round and the partition's whole sign-off
+run on the frozen RTL did not run in this pass. The location and kind of the
+last marker were not read, since the router writes its report only at the
+end. The routing stage now stops the router after 30 iterations and leaves
+the remaining markers to the ECO stage's route, which works on every
+violation left by the first route.
+
+Not run or not checked
+----------------------
+
+- The final stage, the timing of each mode at SS and FF with extracted
+  wires, the GDS, the shift simulation on the final netlist and the whole
+  sign-off run, all of which wait for a routed database.
+- The ECO round on this route.
+- Views of the frozen partition for the top, which is still routed on the
+  views of F1.

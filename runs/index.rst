@@ -343,6 +343,16 @@ runs, which give the deck's.
      - not run
      - 8,227
      - same record
+   * - R3
+     - G6 routed in detail
+     - stopped unfinished after 43 iterations with one marker left
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 (router, iteration 43)
+     - 8,227 (G6)
+     - ecc_part second full pass
    * - T21
      - RTL of 5286852 at the top, gates fenced with their registers, channel rows cut, F1 views
      - detailed route and final stage, extracted

@@ -149,15 +149,16 @@ if {$route_part eq "global"} {
 
     # Route in detail
     step "detailed route"
-    # A trial can stop the router early with DETAIL_ROUTE_ITERATIONS. On the
-    # congested trial database the count fell from 20,617 to 758 in seven
-    # iterations and then by about 25 an iteration, at 5 to 8 minutes each.
+    # Stop the router after 30 iterations and leave what remains to the ECO
+    # stage's route. R3 reached 5 markers at its 28th iteration and one at its
+    # 34th, then spent ten more iterations, up to 10 minutes each, on that one.
+    # DETAIL_ROUTE_ITERATIONS sets another limit.
     set drc_report $reports/route_drc.rpt
-    set iteration_args {}
+    set iterations 30
     if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
-        set iteration_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+        set iterations $::env(DETAIL_ROUTE_ITERATIONS)
     }
-    detailed_route -output_drc $drc_report -verbose 1 {*}$iteration_args
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations
     set violations 0
     if {[file exists $drc_report]} {
         set in [open $drc_report]
