@@ -563,3 +563,58 @@ Not run or not checked in T21
   grid's database, not through a placement.
 - Shift-mode hold at the scan ports is not repaired by any stage.
 - The IR step loads each partition at 54.6 mW from the plan's density.
+
+Shift simulation and flat timing on the final netlists
+------------------------------------------------------
+
+Both ran on T21's final database, netlist and SPEF together with the
+partition of run F1 (RTL of 12bd3da), whose views and GDS T21 was built on.
+
+``make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb`` with
+``SCAN_PART_DB`` naming F1's final database shifted a pattern through all
+132 chains of the block (16 in each partition and 4 at the top, 593 to 786
+stages, 3 lockup latches at the top)::
+
+   [21:08:15] darwen_ecc: wrote 132 chains of 593 to 786 stages with 3 lockup latches
+   [21:12:47] scan shift: 132 of 132 chains shifted their pattern through
+
+The first attempt stopped, because the shift script counted one
+``scan_out`` port where the netlist now has a 132-bit bus. It counts the
+bits of a bus now.
+
+Flat timing (``scripts/flat_timing.tcl``) read both final netlists and
+their SPEF, with propagated clocks, one session for each mode and corner.
+Each session took 13 to 30 minutes on one core, so the remaining sessions
+were started by hand beside each other with the same settings as
+``make flat-timing``. All figures are in ps:
+
+=================  ==========  ==========  =========  ==========  ==========
+mode and corner    setup WNS   setup TNS   hold WNS   hold TNS    hold fails
+=================  ==========  ==========  =========  ==========  ==========
+func SS            -202.3      -71,519     -19.2      -2,761      558
+func FF            not timed   not timed   -31.4      -66,330     6,021
+shift SS           464.1       0           -160.0     -234        2
+shift FF           not timed   not timed   -137.0     -197        3
+=================  ==========  ==========  =========  ==========  ==========
+
+The setup misses at SS are the partitions' own paths behind
+``dfiN_cmd_ready`` (F1's RTL), now summed over eight partitions. The hold
+misses at FF are scheduler inputs that go straight into a partition's skid
+buffer. Their input delay counts from the mean register arrival, which is a
+register of ``u_part4``, and the trunk reaches ``u_part1``'s clock pin 57 ps
+later than ``u_part4``'s at FF (242.6 against 185.0 ps), so the port
+registers of the western partitions capture late::
+
+   367.25   u_part4/u_tracker/address_q[399]$_DFF_P_/CLK (reference)
+   452.69 v u_part1/u_intake/g_skid[0].entry_q[612]$_DFF_P_/D
+   470.30 ^ u_part1/u_intake/g_skid[0].entry_q[612]$_DFF_P_/CLK
+   -31.39   slack (VIOLATED)
+
+The top's own timing with the partition's abstract read this hold as met,
+since the abstract's input hold arcs carry each pin's own insertion delay
+but not the trunk's spread between partitions at FF. The shift-mode hold
+misses are the scan port paths of T21 above (a ``ring_clk`` register at the
+end of chain 130 against the ``clk`` reference). Paths from the top's
+registers into the partitions miss setup by up to 70.1 ps in func mode at
+SS, and paths out of them by up to 17.4 ps. Hold between the levels is met
+by 82.5 ps into the partitions and 24.5 ps out of them at FF.

@@ -31,32 +31,32 @@ design, bench, mutants and coverage) pass at both levels on the frozen RTL.
 | sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | 2d58711, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | 2d58711, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 2d58711, same run (darwen_ecc bench, run bist) | met on RTL |
-| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | extracted: WNS -115.1 ps, TNS -4,841 ps at SS, hold 6.2 ps at SS and -6.0 ps at FF (func, capture and bist alike; shift met); placed on the current RTL: WNS -27.0 ps, after its clock stage -91.0 ps | 12bd3da RTL with the flow of 02e9935, run F1; current RTL 6704de0, runs P10 and C5 | open: clock gate enables behind `dfi_cmd_ready` and the tracker's selects |
+| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | frozen RTL: WNS -48.7 ps and TNS -261 ps after the clock stage, -41.3 ps and -643 ps after global route (estimated wires), not yet routed to the end; RTL of 12bd3da, extracted: WNS -115.1 ps, TNS -4,841 ps at SS, hold -6.0 ps at FF | 5286852, runs C6, G6 and R3; 12bd3da, run F1 | open: `dfi_cmd_ready` into the encoded line's clock gate and the tracker's selects; the frozen RTL's route |
 | core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on the F1 partition's views: WNS -232.6 ps, TNS -3,976 ps at SS, hold 17.9 ps at SS and -7.1 ps at FF (func, capture and bist); shift hold -189.1 ps at SS at the scan ports | RTL of 5286852 at the top, F1 partition, run T21 | open: `dfiN_cmd_ready` into the F1 partitions, shift hold at the scan ports |
 | partition size | planned 26,000 cells (limit 52,000) | 44,420 cells, 9,572 flops after synthesis | 5286852, run P11 | above the estimate (review finding R18) |
 | top's own logic | planned 12,000 cells (limit 24,000) | 10,348 cells, 3,334 flops after synthesis | 5286852, run T21 | met |
 | partition starting utilization | 54% | 53.85% (core 97.63 x 174.96 um, with an 8.64 um channel above the macro columns) | 5286852, run P11 | met |
 | SLVT share | at most 28% of cells | 0% of 54,349 cells in the routed partition (scripts/check_slvt.tcl); 0% at the top at placement | run F1; run T7 | met |
 | partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check passed on the routed partition | run F1 and its sign-off run S1 | met |
-| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart), ordered by clock leaf after the tree, shift simulation passed on all 16 on the final netlist; top: 4 chains of 784 to 785 flops with 4 lockup latches, passed with all 132 block chains on an earlier placement | run F1 (partition, `make ecc_part-scan-sim SCAN_DB=build/ecc_part/final.odb`); top from a trial placement | partition met on the routed netlist; top not yet routed |
+| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7 (11,128 um on M7), nothing in the keep-out; sign-off's routing check passed | T21 and its whole sign-off run | met |
+| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block on the final netlists | T21 with the F1 partition (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb`), F1 for the partition alone | met on the routed netlists; the frozen partition not yet routed |
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% and 99.1% | 2d58711, CI's sign-off run on a clean checkout | met |
-| all four modes closed at SS and FF | | partition: shift met (setup 4.3 ns, hold 27.4 ps at SS and 5.8 ps at FF); func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top: not routed | run F1 | open |
-| static IR drop | 0.4% partition, 2.0% top | partition: sign-off's ir check stopped, because the final netlist has the ports split into bits by synthesis; top: not run on a routed top | run S1 | open |
-| DRC and LVS | | partition: LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck), and DRC passed (3 of 3: the deck ran on 40 of the 198 windows, and 18,846 markers in 14 rules that stock blocks also break were not judged); the router left 0 markers | run S1 on F1 | met at the partition (RTL of 12bd3da); top not routed |
-| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 21 checks passed, failed gatesim, structure, power, ir, slack, electrical and record; top: not run | RTL of 12bd3da, run S1 on F1 | open |
+| all four modes closed at SS and FF | | partition (F1): shift met, func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top (T21): func, capture and bist miss setup by 232.6 ps at SS and hold by 7.1 ps at FF, shift misses hold at the scan ports by 189.1 ps; flat timing of both levels: func setup -202.3 ps at SS and hold -31.4 ps at FF, shift hold -160.0 ps at SS | runs F1, T21 and the flat timing of T21 with F1 | open |
+| static IR drop | 0.4% partition, 2.0% top | top: 1.27% on VDD and 0.96% on VSS, and sign-off's ir check passed on the routed top; partition: sign-off's ir check stopped on the split ports of F1, now fixed, not yet rerun | T21 and its whole sign-off run; S1 | met at the top; partition open |
+| DRC and LVS | | partition: LVS passed (7 of 7, metal and vias traced to the cells' pins, since the kit has no LVS deck), and DRC passed (3 of 3: the deck ran on 40 of the 198 windows, and 18,846 markers in 14 rules that stock blocks also break were not judged); top: LVS passed (7 of 7), DRC still running at the time of writing; the routers left 0 markers at both levels | S1 on F1; the whole sign-off run on T21 | met at the partition (RTL of 12bd3da); top DRC open |
+| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF FAIL on the RTL of 12bd3da (S1); top on T21: still running at the time of writing, with crossings (no entries listed), slack and electrical failed and 18 checks passed so far | S1 on F1; the whole run on T21 | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
-The routed partition's figures use extracted wires, the top's use placement
-wires and the partition's views. Mutants on the RTL of commit 6704de0: the
-partition bench caught 50 of 50, and the block bench all but one. The
-block's survivor changes the write buffer's slot choice only when slots 0 to
-47 are all in use, which the partition never reaches (about 28 at most at
-depth 16), so the upper slots of the write buffer are unused. The ring node
-guarantees progress but no fairness between tags (doc/interface.rst, section
-Register ring). The worst register clock pin slew of the routed partition is
-70.2 ps at SS and 54.9 ps at TT, where sign-off's limit of 60 ps applies.
-The open items are listed in signoff/pending and in the run records.
+Routed figures use extracted wires. The top's run T21 and the flat timing
+rest on the partition of run F1 (RTL of 12bd3da), not on the frozen RTL.
+Mutants on the frozen RTL: the partition bench catches 30 of 30 and 20 of
+20. The block bench catches 29 of 30 and 20 of 20. Its survivor changes the
+write buffer's slot choice only when slots 0 to 47 are all in use, while the
+ports reach at most 22 slots in use, so about 42 of the 64 slots are never
+used. The ring node guarantees progress but no fairness between tags
+(doc/interface.rst, section Register ring). The open items are listed in
+signoff/pending and in the run records.
 
 ## Using the repository
 
@@ -78,12 +78,12 @@ databases there.
 | `make -f mk/bench.mk depth-runs` | the partition bench at TRACKER_DEPTH 8 and 32 | about 5 minutes |
 | `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
 | `make darwen_ecc-place ABSTRACT_SOURCE=build/ecc_part/place.odb` | partition views from its placement, top synthesis, floorplan, grid and placement (without the variable the views come from the routed partition) | about 30 minutes |
-| `make ecc_part-final` | the partition's clock tree, global and detailed routing, timing ECO, final database, netlist, SPEF, GDS and timing of every mode at SS and FF; the ECO round stops in its detailed route for now (signoff/pending), and `ECC_PART_FINAL_SOURCE=route` finishes the routed database without it | about 3 hours on four cores (placement 20 minutes, clock tree 26, global route 14, detailed route 90) |
+| `make ecc_part-final` | the partition's clock tree, global and detailed routing (at most 30 router iterations), timing ECO, final database, netlist, SPEF, GDS and timing of every mode at SS and FF; `ECC_PART_FINAL_SOURCE=route` finishes the routed database without the ECO round | about 4 to 5 hours on four cores (placement 20 minutes, clock tree 22, global route 13, detailed route up to 3 hours, ECO about 55) |
 | `make darwen_ecc-final` | the partition's views from its final database, then the top's clock trees, routing, final timing, IR drop and GDS | hours |
 | `make signoff` | everything above from a clean checkout, the sign-off command on both levels, and the project's own scripts on the final layouts (floorplan and chain check, SLVT share, channel widths, flat timing, shift simulation of both levels, four-state run); it keeps going after a failure and fails if any step failed | most of a working day; stages whose inputs are unchanged are reused |
 | `make handoff` | GDS, netlist, SPEF, LEF, Liberty, SDC by mode and chain definitions of both levels in `build/handoff`, with checksums | minutes after `make signoff` |
 | `make ecc_part-scan-sim`, `make darwen_ecc-scan-sim` | chain definitions and the shift simulation of each level, on the placed database unless `SCAN_DB` names another | about 3 and 30 minutes |
-| `make checks-ecc_part`, `make checks-darwen_ecc`, `make flat-timing` | SLVT share, channel widths and flat timing across both levels on the final databases | minutes, 40 for flat timing |
+| `make checks-ecc_part`, `make checks-darwen_ecc`, `make flat-timing` | SLVT share, channel widths and flat timing across both levels on the final databases | minutes for the first two; flat timing runs eight sessions of 13 to 30 minutes each, one after another |
 
 `signoff run signoff/ecc_part.toml` and `signoff run signoff/darwen_ecc.toml`
 run the whole sign-off of each level (`make ecc_part-signoff` and
