@@ -595,7 +595,14 @@ func SS            -202.3      -71,519     -19.2      -2,761      558
 func FF            not timed   not timed   -31.4      -66,330     6,021
 shift SS           464.1       0           -160.0     -234        2
 shift FF           not timed   not timed   -137.0     -197        3
+capture SS         -202.3      -71,519     -19.2      -2,761      558
+capture FF         not timed   not timed   -31.4      -66,330     6,021
+bist SS            -202.3      -71,519     -19.2      -2,761      558
+bist FF            not timed   not timed   -31.4      -66,330     6,021
 =================  ==========  ==========  =========  ==========  ==========
+
+Capture and BIST mode read the same paths as func mode, since they differ
+in case analysis on the test controls only where no path fails.
 
 The setup misses at SS are the partitions' own paths behind
 ``dfiN_cmd_ready`` (F1's RTL), now summed over eight partitions. The hold
