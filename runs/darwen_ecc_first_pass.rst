@@ -601,8 +601,8 @@ bist SS            -202.3      -71,519     -19.2      -2,761      558
 bist FF            not timed   not timed   -31.4      -66,330     6,021
 =================  ==========  ==========  =========  ==========  ==========
 
-Capture and BIST mode read the same paths as func mode, since they differ
-in case analysis on the test controls only where no path fails.
+Capture and BIST mode read the same worst figures as func mode. Whether
+their failing endpoints are the same ones was not compared.
 
 The setup misses at SS are the partitions' own paths behind
 ``dfiN_cmd_ready`` (F1's RTL), now summed over eight partitions. The hold
