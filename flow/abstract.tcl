@@ -18,8 +18,9 @@ set sdc_file $flow_root/constraints/$design/func.sdc
 
 # Read the placed partition at one corner
 # The macros ship a typical view only, which serves every corner.
+# The partition's ECO may place SLVT cells, so their views are read too.
 read_db $source_db
-foreach lib [concat [kit_liberty $corner] [kit_macro_liberty]] {
+foreach lib [concat [kit_liberty $corner [concat $kit_vts SLVT]] [kit_macro_liberty]] {
     read_liberty $lib
 }
 step "read $source_db at the $corner corner"

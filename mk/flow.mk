@@ -94,12 +94,18 @@ $(ECC_PART_BUILD)/groute.odb: $(ECC_PART_BUILD)/clock.odb $(ECC_PART_BUILD)/rout
 $(ECC_PART_BUILD)/route.odb: $(ECC_PART_BUILD)/groute.odb
 	cd $(FLOW_ROOT) && export ROUTE_PART=detail && $(ECC_PART_OPENROAD) flow/ecc_part/route.tcl 2>&1 | tee $(ECC_PART_LOGS)/route.log
 
-# Timing ECO on the extracted route
+# Timing ECO on the extracted route: repair and reroute, then threshold swaps
 $(ECC_PART_BUILD)/eco.inputs.sha256: FORCE
-	$(call content_stamp,the ECO,flow/ecc_part/eco.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,the ECO,flow/ecc_part/eco.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
 
-$(ECC_PART_BUILD)/eco.odb: $(ECC_PART_BUILD)/route.odb $(ECC_PART_BUILD)/eco.inputs.sha256
+$(ECC_PART_BUILD)/eco_routed.odb: $(ECC_PART_BUILD)/route.odb $(ECC_PART_BUILD)/eco.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/eco.tcl 2>&1 | tee $(ECC_PART_LOGS)/eco.log
+
+$(ECC_PART_BUILD)/eco_swap.inputs.sha256: FORCE
+	$(call content_stamp,the ECO swaps,flow/ecc_part/eco_swap.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+
+$(ECC_PART_BUILD)/eco.odb: $(ECC_PART_BUILD)/eco_routed.odb $(ECC_PART_BUILD)/eco_swap.inputs.sha256
+	$(ECC_PART_OPENROAD) flow/ecc_part/eco_swap.tcl 2>&1 | tee $(ECC_PART_LOGS)/eco_swap.log
 
 # Final database, netlist, SPEF and GDS, then timing by mode and corner
 $(ECC_PART_BUILD)/final.inputs.sha256: FORCE
@@ -131,6 +137,6 @@ ecc_part-floorplan-check: $(ECC_PART_BUILD)/place.odb
 
 ecc_part-clean:
 	rm -rf $(ECC_PART_BUILD)/synth $(ECC_PART_BUILD)/*.odb $(ECC_PART_BUILD)/*.sha256 $(ECC_PART_BUILD)/reports $(ECC_PART_LOGS)
-	rm -f $(ECC_PART_BUILD)/*.figures $(ECC_PART_BUILD)/*.spef $(ECC_PART_BUILD)/final.*
+	rm -f $(ECC_PART_BUILD)/*.figures $(ECC_PART_BUILD)/*.spef $(ECC_PART_BUILD)/final.* $(ECC_PART_BUILD)/eco_misses_before.txt
 
 FORCE:

@@ -1,6 +1,7 @@
 # ecc_part timing ECO
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 
 set eco_script [file normalize [info script]]
 set reports $build_dir/reports
@@ -35,26 +36,6 @@ proc read_extracted {stage} {
     }
 }
 
-# Return hold at each corner with the test controls free, so that shift paths count too
-proc hold_figures {} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set figures {}
-    foreach corner {slow fast} {
-        dict set figures hold_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
-    }
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    return $figures
-}
-
-# Return the endpoints that miss setup
-proc setup_misses {} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        lappend pins [get_full_name [$path_end pin]]
-    }
-    return [lsort -unique $pins]
-}
-
 open_stage route {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -79,8 +60,12 @@ set needs_setup [expr {[dict get $before wns_slow_ps] < 0 && [dict get $before w
 set needs_hold [expr {[dict get $before hold_slow_ps] < $hold_margin || [dict get $before hold_fast_ps] < $hold_margin}]
 if {!$needs_setup && !$needs_hold} {
     step "nothing for a metal-level round to repair, the routed database passes unchanged"
-    write_figures $build_dir/eco.figures [dict merge $before {eco_changed_nets 0}]
-    save_stage eco
+    write_figures $build_dir/eco_routed.figures [dict merge $before {eco_changed_nets 0}]
+    set out [open $build_dir/eco_misses_before.txt w]
+    puts $out [join $misses_before \n]
+    close $out
+    file copy -force $build_dir/route.spef $build_dir/eco_routed.spef
+    save_stage eco_routed
     exit 0
 }
 
@@ -253,69 +238,24 @@ set routed [dict merge [slack_figures] [hold_figures]]
 set routed_misses [llength [setup_misses]]
 step "after the ECO route: $routed"
 
-# Swap the cells of setup misses to their faster twins
-# Routing about 600 nets again moves slack by up to 3 ps, which took 13
-# endpoints that had next to none below zero in run E3. The kit's L and R
-# twins of a cell differ only in the threshold layer, so a swap keeps every
-# pin and wire in place and the extracted wires stay valid. The global
-# router must take the swaps in incremental mode, or its callback crashes
-# (signal 11 in addDirtyNet).
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_last_gasp
-set swapped 0
-foreach inst [$block getInsts] {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-        incr swapped
-    }
-}
-set after [dict merge [slack_figures] [hold_figures]]
-set misses_after [setup_misses]
-set new_misses {}
-foreach pin $misses_after {
-    if {$pin ni $misses_before} {
-        lappend new_misses $pin
-    }
-}
-step "after $swapped swaps: $after"
-report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.txt
-
-# Write the figures before and after
-set figures $after
+# Write the figures before and after, and the endpoints that missed before
+set figures $routed
 foreach {key value} $before {
     dict set figures before_$key $value
 }
-foreach {key value} $routed {
-    dict set figures routed_$key $value
-}
 dict set figures setup_misses_before [llength $misses_before]
-dict set figures routed_setup_misses $routed_misses
-dict set figures setup_misses [llength $misses_after]
-dict set figures new_setup_misses [llength $new_misses]
+dict set figures setup_misses $routed_misses
 dict set figures eco_changed_nets [dict size $changed]
 dict set figures eco_cut_on_pin_nets [dict size $cut_on_pin]
-dict set figures vt_swapped_cells $swapped
 dict set figures drc_violations $violations
-write_figures $build_dir/eco.figures $figures
+write_figures $build_dir/eco_routed.figures $figures
+set out [open $build_dir/eco_misses_before.txt w]
+puts $out [join $misses_before \n]
+close $out
 
-# Stop on anything the round had to clear
+# Stop on a route that left violations
+# The swap stage (eco_swap.tcl) checks setup and hold on the result.
 if {$violations > 0} {
     fail "the ECO route left $violations violations, see reports/eco_drc.rpt"
 }
-foreach corner {slow fast} {
-    if {[dict get $after hold_${corner}_ps] < 0} {
-        fail "hold at $corner is [dict get $after hold_${corner}_ps] ps after the ECO"
-    }
-}
-if {[llength $new_misses]} {
-    fail "[llength $new_misses] endpoints miss setup after the ECO and did not before, for example [lrange $new_misses 0 4]"
-}
-
-# Keep the checked database as the stage's result
 step "ECO rerouted [expr {[dict size $changed] + [dict size $cut_on_pin]}] nets with no violations left"
-save_stage eco
-file delete $build_dir/eco_routed.odb

@@ -6,6 +6,9 @@ set reports $build_dir/reports
 file mkdir $reports
 set spef_tags {SS TT FF}
 
+# The ECO's swap stage may place SLVT cells
+set design_vts [concat $kit_vts SLVT]
+
 # Time one mode at one corner on the extracted layout
 # make runs this part once for each mode and corner, since two corners in
 # one session mix their arcs where the kit's fast and slow views differ.
@@ -16,6 +19,9 @@ if {[info exists ::env(FINAL_MODE)]} {
     set design_step "$design $mode $tag:"
     read_db $build_dir/final.odb
     read_kit_liberty $corner
+    foreach lib [kit_liberty $corner SLVT] {
+        read_liberty $lib
+    }
     read_spef $build_dir/${design}_$tag.spef
     set ::clock_tree_built 1
     read_constraints $mode
@@ -54,6 +60,9 @@ if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
     set source_stage $::env(FINAL_SOURCE)
 }
 open_stage $source_stage
+foreach lib [kit_liberty slow SLVT] {
+    read_liberty $lib
+}
 set block [ord::get_db_block]
 
 # Fill any gap that the ECO left
@@ -116,7 +125,7 @@ set in [open $kit_dir/KLayout/asap7.lyt]
 set tech [read $in]
 close $in
 set lef_entries ""
-foreach lef [concat [kit_tech_lef] [kit_cell_lefs] [kit_macro_lefs]] {
+foreach lef [concat [kit_tech_lef] [kit_cell_lefs $design_vts] [kit_macro_lefs]] {
     set relative [exec realpath --relative-to=[file dirname $def_file] $lef]
     append lef_entries "<lef-files>$relative</lef-files>"
 }
@@ -126,8 +135,8 @@ set out [open $tech_file w]
 puts -nonewline $out $tech
 close $out
 set gds_files {}
-foreach vt $kit_vts {
-    lappend gds_files $kit_dir/gds/asap7sc7p5t_28_[string index $vt 0]_220121a.gds
+foreach vt $design_vts {
+    lappend gds_files $kit_dir/gds/asap7sc7p5t_28_[string map {VT ""} $vt]_220121a.gds
 }
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 set ::env(QT_QPA_PLATFORM) offscreen
