@@ -24,9 +24,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 rails to the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $kit_macros -halo [lrepeat 4 $macro_halo]
+# Join the macros' M4 rails to dense M5 straps above them
+# Each register file draws about 10 mA at the workload, and with only the
+# core straps over it that current came up through 14 two-cut M5 to M6
+# vias, which dropped 6.3 mV (run S3). The grid's halo is half the
+# placement halo, because with the full halo the rail on the row edge
+# beside a macro lost its vias to the straps, and a DFI input buffer 7 um
+# along that rail dropped 6.2 mV on VSS.
+set macro_strap_pitch 1.08
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $kit_macros -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies
