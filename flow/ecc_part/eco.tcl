@@ -38,13 +38,20 @@ proc read_extracted {stage} {
 
 open_stage route {slow fast}
 set ::clock_tree_built 1
-read_constraints func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use [get_lib_cells $kit_dont_use]
 set block [ord::get_db_block]
 
 # Time the routed design
+# The constraints measure the mean clock arrival for the port budgets when
+# they are read, so the extracted wires come first, and again after them
+# for the loads that they set. Read the other way round, the input ports
+# had 21 ps more than in the final stage (run E6).
 read_extracted route
+read_constraints func
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
 set before [dict merge [slack_figures] [hold_figures]]
 set misses_before [setup_misses]
 step "routed: $before"

@@ -63,11 +63,20 @@ foreach corner {slow fast} {
     }
 }
 set ::clock_tree_built 1
-read_constraints func
-set_dont_use [get_lib_cells $kit_dont_use]
+
+# Read the extracted wires around the constraints
+# The constraints measure the mean clock arrival for the port budgets when
+# they are read, so the wires come first. Read after the constraints only,
+# the tree was measured without them and the input ports had 21 ps more
+# than in the final stage (run E6).
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco_routed.spef
 }
+read_constraints func
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_routed.spef
+}
+set_dont_use [get_lib_cells $kit_dont_use]
 set block [ord::get_db_block]
 
 # Time the rerouted round
