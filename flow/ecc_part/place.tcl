@@ -27,6 +27,19 @@ global_placement -density $place_density -routability_driven -timing_driven
 # Stitch the scan chains by location
 source $flow_root/flow/scan_stitch.tcl
 
+# Give every tied pin a tie cell of its own
+# Synthesis leaves one tie cell for each value, and in run F2 a TIELOx1 fed
+# 18 gate inputs of the mode table across 78 x 171 um with 530 ps of slew
+# at SS, which no later repair touches.
+foreach cell {TIEHIx1 TIELOx1} {
+    set master [[ord::get_db] findMaster [kit_cell $cell]]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            repair_tie_fanout -separation 0.5 [get_lib_pins [kit_cell $cell]/[$mterm getName]]
+        }
+    }
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 step "repairing the design"
 estimate_parasitics -placement

@@ -68,7 +68,9 @@ if {$route_part eq "global"} {
     step "repairing on the global route"
     # Repair slew and capacitance first: run F1, routed without it, left
     # 537 slew and capacitance misses at SS on nets that the router detoured.
-    repair_design
+    # The margin covers the detours too: with none, this repair found 38
+    # slew misses in run R4, and its extracted route had 215.
+    repair_design -slew_margin 30 -cap_margin 20
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     unset_case_analysis [get_ports {scan_en test_mode}]
     set hold_margin 5
