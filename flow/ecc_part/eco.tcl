@@ -58,6 +58,59 @@ step "routed: $before"
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold_before.txt
 
+# Find the port registers that the tree clocks early
+# Port budgets count from the mean clock arrival at the registers, and
+# sign-off holds every port register within 5% of the period of it (46.85
+# ps). In run S3 u_pipe/sch_rsp_tag[7] was clocked 54.5 ps early at SS,
+# so each port register more than 40 ps early at either corner gets a
+# buffer on its clock pin in this round.
+set inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+        lappend inputs $port
+    }
+}
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend outputs $port
+    }
+}
+set port_cells {}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [[$path_end pin] instance]] 1
+}
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $registers $name]} {
+            dict set port_cells $name 1
+            break
+        }
+    }
+}
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set early_clock_pins {}
+set earliest 0.0
+dict for {pin corners} $latencies {
+    if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+        continue
+    }
+    set early 0.0
+    dict for {corner latency} $corners {
+        set early [expr {max($early, [dict get $means $corner] - $latency)}]
+    }
+    set earliest [expr {max($earliest, $early)}]
+    if {$early > 40e-12} {
+        lappend early_clock_pins [get_full_name $pin]
+    }
+}
+step [format "%d port registers, the earliest %.1f ps before the mean, %d more than 40 ps early" [dict size $port_cells] [expr {1e12 * $earliest}] [llength $early_clock_pins]]
+
 # Skip the round when it has nothing to repair
 # Setup misses beyond 50 ps are left to the placement and the RTL, since a
 # metal-level round only moves a few cells and repair on a congested
@@ -65,7 +118,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold
 set hold_margin 5
 set needs_setup [expr {[dict get $before wns_slow_ps] < 0 && [dict get $before wns_slow_ps] > -50}]
 set needs_hold [expr {[dict get $before hold_slow_ps] < $hold_margin || [dict get $before hold_fast_ps] < $hold_margin}]
-if {!$needs_setup && !$needs_hold} {
+if {!$needs_setup && !$needs_hold && ![llength $early_clock_pins]} {
     step "nothing for a metal-level round to repair, the routed database passes unchanged"
     write_figures $build_dir/eco_routed.figures [dict merge $before {eco_changed_nets 0}]
     set out [open $build_dir/eco_misses_before.txt w]
@@ -94,6 +147,17 @@ if {$needs_setup} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Delay the early port registers
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach pin_name $early_clock_pins {
+    set pin [get_pins $pin_name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell [kit_cell BUFx2] -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_port_$index -net_name clk_port_$index
+    incr index
+}
 
 # Legalize only the new and resized cells
 # With every cell free, legalization moved enough neighbours that 1,893
@@ -254,6 +318,8 @@ dict set figures setup_misses_before [llength $misses_before]
 dict set figures setup_misses $routed_misses
 dict set figures eco_changed_nets [dict size $changed]
 dict set figures eco_cut_on_pin_nets [dict size $cut_on_pin]
+dict set figures eco_port_clock_buffers [llength $early_clock_pins]
+dict set figures before_earliest_port_register_ps [format %.1f [expr {1e12 * $earliest}]]
 dict set figures drc_violations $violations
 write_figures $build_dir/eco_routed.figures $figures
 set out [open $build_dir/eco_misses_before.txt w]
