@@ -1086,4 +1086,7 @@ The flow is the project's own Tcl library with setup, floorplan, power,
 placement, clock, routing and ECO files for each level, driven by make. The
 partition is built first, and its abstract (LEF, and Liberty for each corner)
 is used by the top. Flat timing across both levels is checked by a script of
-the project. SLVT cells are kept at or below 28% of cells.
+the project. Synthesis, placement and repair use LVT and RVT cells. The
+partition's ECO swaps the cells of paths that still miss setup after its
+route to their SLVT twins, which keeps every pin and wire in place. SLVT
+cells are kept at or below 28% of cells.

@@ -201,3 +201,69 @@ share of the 3% is 0.4%, and F2 reaches more than twice that, with its
 worst VDD point on a register file of the south row and its worst VSS
 point at an input buffer by the south edge. The grid inside the partition
 needs more straps there.
+
+Swap stage on E5's rerouted round (E6, E7)
+------------------------------------------
+
+The ECO stage is now split in two. ``eco.tcl`` repairs, reroutes and saves
+``eco_routed.odb`` with the list of endpoints that missed setup before it,
+and ``eco_swap.tcl`` swaps the cells of setup misses to a faster flavour
+and saves ``eco.odb``. The swap stage reads the SLVT views, so a cell can
+go one flavour further than LVT, where E5 had stopped. E6 and E7 ran the
+swap stage on E5's ``eco_routed.odb`` and SPEF in the same build folder
+(tree of f847eda and daa02bd). The rerouted round was not run again,
+since the split leaves every step before its save as it was.
+
+E6 showed two faults of the stage. The global router's callback, which
+the swaps need to avoid a crash in ``addDirtyNet``, removed the wires of
+every net on a swapped cell, and the final stage stopped on them::
+
+   FAIL ecc_part: 186 nets have no wires, for example _03_ _04_ _05_ _15_ _28_
+
+The 186 nets are exactly the nets of the 70 swapped cells. The stage now
+writes its swaps to a list and applies them to ``eco_routed.odb`` in a
+second session without the router, which checks that every signal net
+still has its wires. E4's ``eco.odb`` was saved the same way and was never
+finished, so it was not checked.
+
+E6 then read +0.1 ps at SS, and the final stage read -20.3 ps on the same
+wires. The constraints measure the mean clock arrival for the port budgets
+when they are read, and the stage had read them before the SPEF, so the
+tree was measured without its wires and every input port had 21 ps more
+(359.5 ps of clock latency at the port against 380.7 ps). Timed at SS
+alone with the SPEF read before the constraints, E6's database gave the
+final stage's -20.3 ps, and with the SPEF read only after them, +0.1 ps.
+Both ECO stages now read the SPEF around the constraints, as the final
+stage and the abstract do. E5's rerouted round was timed the old way, so
+its figures above are 20 ps too good on paths from input ports.
+
+E7 is the corrected swap stage::
+
+   [08:25:44] ecc_part: after the ECO route: wns_slow_ps -107.0 hold_slow_ps 9.0 wns_fast_ps 156.6 hold_fast_ps 4.3 tns_ps -5926.0, 286 endpoints miss setup
+   [08:27:25] ecc_part: after 96 swaps: wns_slow_ps -15.8 hold_slow_ps 9.0 wns_fast_ps 182.0 hold_fast_ps 4.3 tns_ps -15.8, 1 endpoints miss setup, 96 of 55412 cells are SLVT
+   [08:27:29] ecc_part: swapped 96 cells with every wire kept
+
+================================  ===========  ==========  ==========
+figure                            E5 routed    E6          E7
+================================  ===========  ==========  ==========
+SPEF read                         after SDC    after SDC   around SDC
+setup WNS at SS (ps)              -86.5        +0.1        -15.8
+setup TNS at SS (ps)              -4,239.5     0           -15.8
+endpoints missing setup           242          0           1
+hold at FF (ps)                   2.9          2.9         4.3
+cells swapped to SLVT                          70          96
+final stage, func at SS (ps)                   -20.3       -16.5
+================================  ===========  ==========  ==========
+
+The one endpoint left is the encoded line's clock gate in ``rmw_pipe``,
+fed from ``dfi_cmd_ready`` through six gates that are already SLVT except
+an ``AND2x4`` and the gate itself, which the swaps may not touch (ICG
+cells are kept out of repair). Its path after the input buffer starts
+with an ``AND4x1`` of 66.9 ps. A larger cell there needs new routing, which
+the swap stage does not do.
+
+
+The session that applies the swaps stops without writing ``eco.odb`` when
+a signal net has no wires. Run on a copy of ``eco_routed.odb`` with the
+wire of ``_03_`` removed, it stopped with
+``FAIL ecc_part: 1 nets lost their wires in the swaps, for example _03_``.

@@ -383,6 +383,46 @@ runs, which give the deck's.
      - 0 judged (19,164 in rules not judged); 5 router markers
      - 8,227
      - ecc_part second full pass
+   * - E6
+     - SLVT swap stage on E5's rerouted round, SPEF read after the constraints
+     - swaps and final stage (its first try lost the swapped cells' wires)
+     - -20.3 (final stage; the stage read +0.1)
+     - -268.1
+     - 4.3 (FF)
+     - 0
+     - 0
+     - 8,271
+     - ecc_part second full pass
+   * - E7
+     - swap stage with the SPEF read around the constraints
+     - 96 cells swapped to SLVT, eco.odb saved
+     - -15.8
+     - -15.8
+     - 4.3 (FF)
+     - 0
+     - 0
+     - 8,271
+     - same record
+   * - F3
+     - final stage on E7
+     - final database, GDS, SPEF and timing of every mode, extracted
+     - -16.5
+     - -16.9
+     - 4.3 (FF)
+     - 0
+     - 0
+     - 8,271
+     - same record
+   * - P12
+     - ecc_part rebuilt from F2's floorplan: macro straps, tie cells split (tree of a4eca98)
+     - placement and global route
+     - -5.6
+     - -43.1
+     - 16.0
+     - 0
+     - not run
+     - 7,538
+     - ecc_part power grid
    * - T21
      - RTL of 5286852 at the top, gates fenced with their registers, channel rows cut, F1 views
      - detailed route and final stage, extracted

@@ -1,0 +1,60 @@
+ecc_part power grid and static IR drop
+======================================
+
+The partition's share of the static IR-drop limit is 0.4% of the supply
+at the workload's power (2.4% in all, of which the top grid takes 2.0%).
+Sign-off run S3 on F2 gave the partition's first IR figures and missed the
+share on both rails::
+
+   drop/VDD  0.90386 % (at most 0.4), 6.33 mV at u_write_buffer/g_macro[8].u_regfile/u_macro (95.332, 24.72)
+   drop/VSS  0.88314 % (at most 0.4), 6.18 mV at input8429 (8.721, 3.24)
+
+Sign-off feeds the partition over its M6 straps, which cover the whole
+die, so the drop is all inside the grid below M6.
+
+Register files
+--------------
+
+Sign-off's power run gives each register file 7.09 mW (its 1.2 mW of
+macro power plus the Liberty's own), about 10 mA, and the 256x64 RAM 5.0
+mW. The macros take 64 of the partition's 88 mW. The drop map of S3's
+voltage file, taken in 10 um squares, has a peak of 5 to 6 mV on every
+register file and under 2 mV almost everywhere else.
+
+A register file is 8.36 um wide, and the core straps at 4.32 um put two
+M5 straps of each net over it. Over register file 1 the database has 2
+VDD straps on M5, 6 on M6, 12 M5 to M6 vias and 36 M4 to M5 vias. In the
+current file the macro's current leaves through about 14 M5 to M6 vias of
+two cuts each, 0.6 to 1.2 mA in each, and each cut is 11.8 ohm in
+sign-off's resistances. That is most of the 6.3 mV.
+
+The macro grid now draws its own M5 straps at 1.08 um over each macro
+and joins them to M6 as well as to the macros' M4 rails. A power stage
+run on F2's floorplan gave, over register file 1, 8 VDD straps on M5, 48
+M5 to M6 vias and 144 M4 to M5 vias.
+
+Rails beside the macros
+-----------------------
+
+The worst VSS point is a DFI input buffer under the south end of the west
+column. Its row's VSS rail at y 3.231 to 3.249 um touches the macros'
+1.08 um halo, which ends at y 3.24 um, and pdngen put no via from that
+rail to the M5 straps anywhere over the macro's width. The first via on
+the rail was at x 15.36 um, about 7 um from the buffer, over 18 nm wide
+M1 and M2.
+
+With the macro grid's halo at 1.044 um the vias stayed out. With 0.54 um,
+half the placement halo, they came back at x 2.4 and 6.72 um. The grid's
+halo only limits the core grid's rail vias near a macro, since the rows
+themselves are cut at the placement halo, so the macro grid now uses half
+the placement halo.
+
+Rebuild
+-------
+
+The change moves the power stage, so every stage after it runs again.
+Run P12 and the runs that follow it rebuild the partition from F2's
+floorplan with the new grid (tree of a4eca98, which also splits the tie
+fanout in placement and repairs slew with margin on the global route).
+No IR figure of the new grid exists yet. The drop of the other cells and
+of the RAM was not looked at, since both stayed under 2 mV.
