@@ -267,3 +267,45 @@ The session that applies the swaps stops without writing ``eco.odb`` when
 a signal net has no wires. Run on a copy of ``eco_routed.odb`` with the
 wire of ``_03_`` removed, it stopped with
 ``FAIL ecc_part: 1 nets lost their wires in the swaps, for example _03_``.
+
+Final stage and whole sign-off run on E7 (F3, S4)
+-------------------------------------------------
+
+The final stage ran on E7's ``eco.odb`` (3 minutes, then the nine timing
+sessions), and ``signoff run signoff/ecc_part.toml -j 4 --record`` ran
+whole on it in 67 minutes on four cores. It ended::
+
+   SIGNOFF FAIL ecc_part (not signed off): 22 passed; failed: routing, lvs; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  ======  ==================================================================
+check        result  figure or cause
+===========  ======  ==================================================================
+routing      FAIL    every item passed; only the pending row, which had nothing left to hold
+lvs          FAIL    as routing; the VDD short of R4 is gone
+slack        OPEN    setup -16.5 ps at SS in func, capture and bist (``dfi_cmd_ready`` into the encoded line's clock gate, 2 endpoints, 16.9 ps in all); hold met at every corner
+clocks       OPEN    port-register skew 54.6 ps at SS against 46.85 ps, ``u_pipe/sch_rsp_tag[7]``, 1 of 3,774
+electrical   OPEN    215 slew misses at SS, 42 at TT, 28 at FF, worst 530 ps on one TIELOx1 net
+ir           OPEN    0.90% on VDD and 0.93% on VSS against 0.4%
+===========  ======  ==================================================================
+
+DRC (40 of 198 windows, 19,201 markers in 13 stock rules not judged),
+equiv, crossings, sdc, gatesim, power, mutants, coverage, bench and the
+rest passed. The shift simulation on F3's netlist passed (16 of 16
+chains), and the SLVT share is 0.17% (96 of 55,412 cells). The pending
+rows of routing and LVS are removed.
+
+==========================  ===========  ===========
+figure                      S3 on F2     S4 on F3
+==========================  ===========  ===========
+setup WNS at SS (ps)        -106.4       -16.5
+setup TNS at SS (ps)        -5,830       -16.9
+hold at FF (ps)             -18.4        4.3
+slew misses at SS           216          215
+router markers              5            0
+IR drop, VDD and VSS (%)    0.90, 0.88   0.90, 0.93
+power (mW)                  87.94        88.07
+==========================  ===========  ===========
+
+The port-register skew and the slew misses are those of R4's tree and
+placement, which E7 keeps. The remaining setup path, the skew, the tie
+net and the grid are the targets of the rebuild from P12.

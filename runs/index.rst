@@ -413,6 +413,16 @@ runs, which give the deck's.
      - 0
      - 8,271
      - same record
+   * - S4
+     - whole sign-off run on F3
+     - SIGNOFF FAIL: 22 checks pass (drc, lvs and routing items, equiv, mutants among them); lvs and routing fail only on their pending rows; slack, clocks, electrical and ir open
+     - -16.5
+     - -16.9
+     - 4.3 (FF)
+     - 0
+     - 0 judged (19,201 in rules not judged); 0 router markers
+     - 8,271
+     - ecc_part second full pass
    * - P12
      - ecc_part rebuilt from F2's floorplan: macro straps, tie cells split (tree of a4eca98)
      - placement and global route

@@ -19,10 +19,14 @@ made since: the BIST controller registers its running flag before the TAP's
 synchronizer (commit bf0f855, reason: the crossings check of the top's
 whole sign-off run on T21 found the flag to be a decode of a multi-bit state).
 The partition on that RTL has been routed with the make targets (runs P11
-to E5 in runs/): the detailed route stopped after its 30 iterations with 5
-markers. The ECO round cleared them and took WNS to -45.8 ps, but one
-endpoint came to miss by 0.2 ps, so the round stopped on its own check and
-saved no database. The top has been routed to GDS with no global route overflow and no router marker (run T21), on the
+to F3 in runs/). Its ECO round cleared the 5 markers that the detailed
+route left, and the swap stage put 96 cells on SLVT. The whole sign-off
+run on it (S4) passed 22 checks, DRC and LVS among them, and leaves setup
+16.5 ps short at SS on two endpoints, 215 slew misses, one port register
+54.6 ps early against 46.85 ps and 0.90% IR drop against the partition's
+0.4%. A rebuild with dense straps over the macros, split tie cells and a
+slew margin on the global route was routing at the end of this work (run
+P12 onward). The top has been routed to GDS with no global route overflow and no router marker (run T21), on the
 views and GDS of the partition's earlier routed pass (run F1, RTL of
 12bd3da), and its whole sign-off run (S2) gave SIGNOFF FAIL with DRC, LVS
 and 21 other checks passed. A reworked top clock stage, routed in trial T28
@@ -40,20 +44,20 @@ design, bench, mutants and coverage) pass at both levels on the current RTL
 | sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 202.5 at depth 16; 203.2 at 8 and 202.3 at 32 | 2d58711, same run; the depth runs by `make -f mk/bench.mk depth-runs` on the bench of f710a6f | met on RTL |
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | 2d58711, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 2d58711, same run (darwen_ecc bench, run bist) | met on RTL |
-| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | frozen RTL, extracted: after the ECO round WNS -45.8 ps, TNS -310.5 ps at SS, hold 2.9 ps at FF, 17 endpoints (E5, which stopped on its own check before saving); before it WNS -85.7 ps, hold -19.4 ps at FF (R4); RTL of 12bd3da: WNS -115.1 ps, TNS -4,841 ps at SS, hold -6.0 ps at FF | 5286852, runs R4 and E5; 12bd3da, run F1 | open: `dfi_cmd_ready` into the tracker's free selects and the encoded line's clock gate, the tracker's address into the gearbox's return gates; the ECO round's own check |
+| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | frozen RTL, extracted, after the ECO round and the SLVT swaps: WNS -16.5 ps, TNS -16.9 ps at SS on 2 endpoints, hold met at SS, TT and FF (sign-off run S4; the final stage reads hold 4.3 ps at FF); before the ECO round WNS -85.7 ps, hold -19.4 ps at FF (R4) | runs E7 (the swap stage of daa02bd on the rerouted round of E5), F3 and S4; 5286852, run R4 | open: `dfi_cmd_ready` into the encoded line's clock gate in `rmw_pipe` |
 | core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on the F1 partition's views: WNS -232.6 ps, TNS -3,976 ps at SS, hold -7.1 ps at FF, shift hold -189.1 ps at the scan ports (T21); with the new clock stage WNS -178.1 ps, TNS -2,355 ps, hold 6.7 ps at FF, shift hold 29.2 ps at SS and 7.3 ps at FF (T28) | RTL of 5286852 at the top, F1 partition, runs T21 and T28 | open: `dfiN_cmd_ready` into the F1 partitions; the top not yet on the frozen partition |
 | partition size | planned 26,000 cells (limit 52,000) | 44,420 cells, 9,572 flops after synthesis | 5286852, run P11 | above the estimate (review finding R18) |
 | top's own logic | planned 12,000 cells (limit 24,000) | 10,348 cells, 3,334 flops after synthesis | 5286852, run T21 | met |
 | partition starting utilization | 54% | 53.85% (core 97.63 x 174.96 um, with an 8.64 um channel above the macro columns) | 5286852, run P11 | met |
-| SLVT share | at most 28% of cells | 0% of 54,349 cells in the routed partition (scripts/check_slvt.tcl); 0% at the top at placement | run F1; run T7 | met |
-| partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check passed on the routed partition | run F1 and its sign-off run S1 | met |
+| SLVT share | at most 28% of cells | 0.17% (96 of 55,412 cells) in the routed partition after the swap stage (scripts/check_slvt.tcl); 0% at the top at placement | run F3; run T7 | met |
+| partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check found no marker, open or short on the routed partition | run F3 and its sign-off run S4 | met |
 | top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7 (11,128 um on M7), nothing in the keep-out; sign-off's routing check passed | T21 and its whole sign-off run | met |
-| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block on the final netlists | T21 with the F1 partition (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb`), F1 for the partition alone | met on the routed netlists; the frozen partition not yet routed |
+| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block on the final netlists | T21 with the F1 partition (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb`), F1 for the partition alone | met on the routed netlists; the frozen partition's F3 passed its shift simulation (16 of 16 chains) |
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% and 99.1% | 2d58711, CI's sign-off run on a clean checkout | met |
-| all four modes closed at SS and FF | | partition (F1): shift met, func, capture and bist miss setup by 115.1 ps at SS and hold by 6.0 ps at FF; top (T21): func, capture and bist miss setup by 232.6 ps at SS and hold by 7.1 ps at FF, shift misses hold at the scan ports by 189.1 ps; flat timing of both levels: func setup -202.3 ps at SS and hold -31.4 ps at FF, shift hold -160.0 ps at SS | runs F1, T21 and the flat timing of T21 with F1 | open |
-| static IR drop | 0.4% partition, 2.0% top | top: 1.27% on VDD and 0.96% on VSS, and sign-off's ir check passed on the routed top; partition: 0.90% on VDD and 0.88% on VSS | T21 and its whole sign-off run S2; F2 and its run S3 | met at the top; the partition misses |
-| DRC and LVS | | partition on the frozen RTL: DRC passed (40 of 198 windows, 19,164 markers in 13 stock rules not judged), LVS failed on one VDD short from R4's router markers, which the ECO round cleared without saving a database; top: LVS passed (7 of 7) and DRC passed (436 of 2,178 windows, 371,815 markers in 17 stock rules not judged) | S3 on F2; S2 on T21 | top met on T21; partition open |
-| whole sign-off run | SIGNOFF PASS at every level | partition on the frozen RTL (F2, R4 without its ECO round): SIGNOFF FAIL, 19 checks passed (DRC, equiv, mutants, gatesim and power items among them), lvs and routing (R4's markers) and clocks (port-register skew 54.5 ps against 46.85) failed, slack, electrical and ir open; top on T21: SIGNOFF FAIL, 23 checks passed, clocks (61.02 ps clock-pin slew at TT against 60), constrained (scan hops between clocks without a bound outside shift) and levels failed, crossings, slack and electrical open | S3 on F2 (tree of 0cef18a); S2 on T21 (tree of 0cef18a) | open |
+| all four modes closed at SS and FF | | partition (F3, sign-off run S4): shift met, func, capture and bist miss setup by 16.5 ps at SS on two endpoints, hold met at SS, TT and FF; top (T21): func, capture and bist miss setup by 232.6 ps at SS and hold by 7.1 ps at FF, shift misses hold at the scan ports by 189.1 ps; flat timing of both levels: func setup -202.3 ps at SS and hold -31.4 ps at FF, shift hold -160.0 ps at SS | runs F3 and S4, T21 and the flat timing of T21 with F1 | open |
+| static IR drop | 0.4% partition, 2.0% top | top: 1.27% on VDD and 0.96% on VSS, and sign-off's ir check passed on the routed top; partition: 0.90% on VDD and 0.93% on VSS | T21 and its whole sign-off run S2; F3 and its run S4 | met at the top; the partition misses, and its new grid (P12 onward) has no figure yet |
+| DRC and LVS | | partition on the frozen RTL: DRC passed (40 of 198 windows, 19,201 markers in 13 stock rules not judged) and every LVS item passed; top: LVS passed (7 of 7) and DRC passed (436 of 2,178 windows, 371,815 markers in 17 stock rules not judged) | S4 on F3; S2 on T21 | met |
+| whole sign-off run | SIGNOFF PASS at every level | partition on the frozen RTL (F3): SIGNOFF FAIL, 22 checks passed (DRC, equiv, mutants, gatesim and power among them), lvs and routing failed only on pending rows with nothing left to hold, slack (-16.5 ps), clocks (port-register skew 54.6 ps against 46.85), electrical and ir open; top on T21: SIGNOFF FAIL, 23 checks passed, clocks (61.02 ps clock-pin slew at TT against 60), constrained (scan hops between clocks without a bound outside shift) and levels failed, crossings, slack and electrical open | S4 on F3 (E7, the swap stage of daa02bd on the rerouted round of E5); S2 on T21 (tree of 0cef18a) | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
@@ -87,7 +91,7 @@ databases there.
 | `make -f mk/bench.mk depth-runs` | the partition bench at TRACKER_DEPTH 8 and 32 | about 5 minutes |
 | `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
 | `make darwen_ecc-place ABSTRACT_SOURCE=build/ecc_part/place.odb` | partition views from its placement, top synthesis, floorplan, grid and placement (without the variable the views come from the routed partition) | about 30 minutes |
-| `make ecc_part-final` | the partition's clock tree, global and detailed routing (at most 30 router iterations), timing ECO, final database, netlist, SPEF, GDS and timing of every mode at SS and FF; `ECC_PART_FINAL_SOURCE=route` finishes the routed database without the ECO round | about 4 to 5 hours on four cores (placement 20 minutes, clock tree 22, global route 13, detailed route up to 3 hours, ECO about 55) |
+| `make ecc_part-final` | the partition's clock tree, global and detailed routing (at most 30 router iterations), timing ECO (a repaired and rerouted round, then swaps of setup misses to SLVT), final database, netlist, SPEF, GDS and timing of every mode at SS and FF; `ECC_PART_FINAL_SOURCE=route` finishes the routed database without the ECO round | about 4 to 7 hours on four cores (placement 20 minutes, clock tree 22, global route 13, detailed route up to 3 hours, ECO round up to 2 hours 40 minutes, swaps 7 minutes) |
 | `make darwen_ecc-final` | the partition's views from its final database, then the top's clock trees, routing, final timing, IR drop and GDS | hours |
 | `make signoff` | everything above from a clean checkout, the sign-off command on both levels, and the project's own scripts on the final layouts (floorplan and chain check, SLVT share, channel widths, flat timing, shift simulation of both levels, four-state run); it keeps going after a failure and fails if any step failed | most of a working day; stages whose inputs are unchanged are reused |
 | `make handoff` | GDS, netlist, SPEF, LEF, Liberty, SDC by mode and chain definitions of both levels in `build/handoff`, with checksums | minutes after `make signoff` |
@@ -97,7 +101,8 @@ databases there.
 `signoff run signoff/ecc_part.toml` and `signoff run signoff/darwen_ecc.toml`
 run the whole sign-off of each level (`make ecc_part-signoff` and
 `make darwen_ecc-signoff` run them on the final layouts). The partition's
-takes about 40 minutes on four cores, most of it in DRC and the mutants.
+takes about 67 minutes on four cores (run S4), most of it in the clock and
+constraint checks of the four modes, the mutants and DRC.
 Give `--only` runs their own `--out`.
 
 ## Layout of the repository
