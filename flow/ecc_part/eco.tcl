@@ -289,15 +289,7 @@ check_placement
 check_supplies
 
 # Check that every signal net has wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
+set unrouted [unrouted_nets $block]
 if {[llength $unrouted]} {
     fail "[llength $unrouted] nets have no wires after the ECO route, for example [lrange $unrouted 0 4]"
 }

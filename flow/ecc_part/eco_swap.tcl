@@ -34,15 +34,7 @@ if {[info exists ::env(ECO_SWAP_APPLY)]} {
     close $in
 
     # Check that every signal net still has its wires
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            continue
-        }
-        if {[$net getWire] eq "NULL"} {
-            lappend unrouted [$net getName]
-        }
-    }
+    set unrouted [unrouted_nets $block]
     if {[llength $unrouted]} {
         fail "[llength $unrouted] nets lost their wires in the swaps, for example [lrange $unrouted 0 4]"
     }

@@ -1,4 +1,4 @@
-# ecc_part ECO timing figures
+# ecc_part ECO helpers
 
 # Return hold at each corner with the test controls free, so that shift paths count too
 proc hold_figures {} {
@@ -18,4 +18,18 @@ proc setup_misses {} {
         lappend pins [get_full_name [$path_end pin]]
     }
     return [lsort -unique $pins]
+}
+
+# Return the signal nets that have no wires
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
 }
