@@ -272,6 +272,53 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -apply_ndr none \
     -dont_use_dummy_load
+
+# Put each leaf buffer of the ring and TAP trees at the centre of its registers
+# The tree builder put the ring_clk leaf of 14 ring output registers by the
+# west channel, where it joined the west fence and was legalized 25 um from
+# them, and their clock pins had 62.7 ps of slew at TT against 60 (run T28).
+set tree_masters [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12f]]
+set moved_leaves 0
+foreach port {ring_clk tck} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set sinks {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $tree_masters} {
+                lappend nets [[$inst findITerm Y] getNet]
+                incr buffers
+            } else {
+                lappend sinks $inst
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$buffers || ![llength $sinks] || $driver eq "NULL"} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {[[$leaf getMaster] getName] ni $tree_masters} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach inst $sinks {
+            lassign [$inst getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+        incr moved_leaves
+    }
+}
+step "$moved_leaves leaf buffers of ring_clk and tck moved to the centre of their registers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 step "trees built, [llength [$block getInsts]] instances"
