@@ -350,3 +350,47 @@ shift hold at FF (ps)                      -159.4      7.3
 the western trunk predicted. Flat timing, the IR step, the GDS and a
 sign-off run were not run on T28, since the top is to be rebuilt on the
 frozen partition's views.
+
+Top on the frozen partition (T29)
+---------------------------------
+
+T29 built the top with the make targets on the views and GDS of the
+partition's run F3 (frozen RTL, after the swap stage), in a checkout of
+the tree of a4eca98. It is the first top on the frozen partition and the
+first routed top with the registered BIST running flag, the trunk stage of
+T27 and the SDC bounds on the scan hops outside shift. Global route had no
+overflow (the strip's busiest gcell at 65.8% of its tracks), and the
+detailed route took 70 minutes and left no marker::
+
+   [10:26:33] darwen_ecc route: detailed route left 0 markers
+   [10:31:09] darwen_ecc final timing: SS WNS -63.3 ps, TNS -779.3 ps, hold SS 27.1 ps, FF 4.1 ps
+   [10:33:27] darwen_ecc final timing: SS WNS 685.5 ps, TNS 0.0 ps, hold SS 28.7 ps, FF 7.1 ps
+
+.. image:: darwen_ecc_route_t29.png
+   :alt: Top level routed in run T29 on the frozen partition
+
+=========================================  ==========  ==========
+figure                                     T28 (F1)    T29 (F3)
+=========================================  ==========  ==========
+func WNS at SS (ps)                        -178.1      -63.3
+func TNS at SS (ps)                        -2,355.1    -779.3
+func hold at FF (ps)                       6.7         4.1
+shift hold at SS (ps)                      29.2        28.7
+shift hold at FF (ps)                      7.3         7.1
+IR drop, VDD and VSS (%)                   not run     1.22, 1.03
+=========================================  ==========  ==========
+
+The paths from ``dfiN_cmd_ready`` into the partitions, which led in T21
+and T28, are not among the ten worst of the final report. The worst paths are now the register
+response bus in the north strip, from one stage to the next two partitions
+west (``u_reg_bus.stage_rsp_rdata[78]`` to ``[46]``, -63.3 ps): about 450
+um of wire through eight BUFx2 and BUFx3 repeaters of 72 to 116 ps each,
+all RVT.
+
+The ring_clk leaf of the ring output registers sat in the west fence
+again (at x 43.3 um, its 11 registers at x 59 to 70 um), as in T28, whose
+sign-off clock run read 62.7 ps of clock-pin slew at TT on 9 of them. The
+clock stage now moves each ring_clk and tck leaf to the centre of its
+registers before legalization (commit d401923). On T29's placement that
+leaf came to 3.5 um from its registers, and the stage ended with the same
+slack as T29's. No routed top has that change yet.

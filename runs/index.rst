@@ -523,6 +523,16 @@ runs, which give the deck's.
      - 0
      - not recorded
      - darwen_ecc clock tree
+   * - T29
+     - top on F3's views and GDS (tree of a4eca98)
+     - detailed route and final stage, extracted
+     - -63.3
+     - -779.3
+     - 4.1 (FF); shift 7.1 (FF)
+     - 0
+     - 0
+     - not recorded
+     - darwen_ecc clock tree
    * - C1
      - ecc_part, placement of P4, clock stage trial
      - clock trees and timing repair, propagated clocks
