@@ -56,5 +56,12 @@ The change moves the power stage, so every stage after it runs again.
 Run P12 and the runs that follow it rebuild the partition from F2's
 floorplan with the new grid (tree of a4eca98, which also splits the tie
 fanout in placement and repairs slew with margin on the global route).
+P12's placement had no global route overflow and read WNS -5.6 ps at SS
+with estimated wires (P11: -12.5 ps). It placed 133 tie cells where F2
+had 5, one of which fed 577 pins of the write buffer.
+
+.. image:: ecc_part_place_p12.png
+   :alt: Partition placed in run P12, with the dense M5 straps over both macro columns
+
 No IR figure of the new grid exists yet. The drop of the other cells and
 of the RAM was not looked at, since both stayed under 2 mV.
