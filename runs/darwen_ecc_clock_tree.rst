@@ -394,3 +394,55 @@ clock stage now moves each ring_clk and tck leaf to the centre of its
 registers before legalization (commit d401923). On T29's placement that
 leaf came to 3.5 um from its registers, and the stage ended with the same
 slack as T29's. No routed top has that change yet.
+
+Sign-off run S5 on T29 read 78.6 ps of clock-pin slew at TT on 4 other
+ring_clk registers (``access_addr[15]`` and three more). Their leaf,
+``clkbuf_4_2__f_ring_clk``, took seven registers at y 0 to 1 um and one at
+y 106 um, so its centre still falls in the west channel and the leaf joins
+the fence. A 30 um bound on the builder's clustering left that leaf as it
+was and changed the register trees below the taps, so it was not kept.
+
+Whole sign-off run on T29 (S5)
+------------------------------
+
+``signoff run signoff/darwen_ecc.toml -j 10 --record`` ran whole on T29
+in 96 minutes on eleven cores, most of it in DRC and in the audit of the
+exceptions of the four modes. It ended::
+
+   SIGNOFF FAIL darwen_ecc (not signed off): 23 passed; failed: crossings, constrained; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========  ======  ==================================================================
+check        result  figure or cause
+===========  ======  ==================================================================
+crossings    FAIL    every item passed, with the registered running flag; only the pending row, which had nothing left to hold
+constrained  FAIL    as crossings; the scan hops between clk and ring_clk now have their bounds
+slack        OPEN    setup -63.3 ps at SS in func, capture and bist (register response bus, 35 endpoints, 0.76 ns); hold -1.0 ps at FF from ``ring_in_data[47]`` to ``access_addr[15]``
+clocks       OPEN    clock-pin slew at TT 78.6 ps against 60 on 4 of 3,338 pins (``access_addr[15]`` and three more)
+electrical   OPEN    161 slew misses at SS, 88 at TT, 78 at FF, worst 770 ps at the input of the strip repeater ``wire25528``
+levels       OPEN    no run of the partition's own has passed on F3's GDS
+===========  ======  ==================================================================
+
+DRC (440 of 2,200 windows, 377,240 markers in 17 stock rules not judged),
+LVS, routing, IR (0.62% on VDD and 0.45% on VSS), sdc, exceptions,
+mutants, gatesim, bench and the rest passed. The shift simulation on T29
+and F3 passed on all 132 chains, and the channel check found the widest
+channel at 11.48 um. The pending rows of crossings and constrained are
+removed. Flat timing was not run on T29.
+
+======================================  ===========  ===========
+figure                                  S2 on T21    S5 on T29
+======================================  ===========  ===========
+partition views                         F1           F3
+setup WNS at SS (ps)                    -207.5       -63.3
+hold (ps)                               -169.3       -1.0 (FF)
+slew misses at SS                       187          161
+worst clock-pin slew at TT (ps)         61.02        78.6
+checks passed                           23           23
+======================================  ===========  ===========
+
+S2's worst hold was the shift-mode output hold at ``scan_out[130]``, which
+the second clock session now repairs. The strip's long wires take most of
+the slew misses and the worst setup paths, through RVT repeaters that the
+placement's repair put every 100 um. The top has no ECO round that routes
+only what it changes (T22 rerouted the whole design), and no such round
+ran on T29.

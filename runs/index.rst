@@ -533,6 +533,16 @@ runs, which give the deck's.
      - 0
      - not recorded
      - darwen_ecc clock tree
+   * - S5
+     - whole sign-off run on T29
+     - SIGNOFF FAIL: 23 checks pass (drc, lvs, routing, ir, mutants among them); crossings and constrained fail only on their pending rows; slack, clocks, electrical and levels open
+     - -63.3
+     - -759
+     - -1.0 (FF)
+     - 0
+     - 0 judged (377,240 in rules not judged)
+     - 3,615 (top cells)
+     - darwen_ecc clock tree
    * - C1
      - ecc_part, placement of P4, clock stage trial
      - clock trees and timing repair, propagated clocks

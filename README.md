@@ -10,7 +10,7 @@ each 16-byte sector its own code so that a sector-aligned write needs no
 read. The specification is in doc/ (start with doc/plan.rst and
 doc/interface.rst).
 
-![Top level placed with its clock pin on the north edge (run T18)](runs/darwen_ecc_place_t18.png)
+![Top level routed on the frozen partition, eight partitions under the north strip (run T29)](runs/darwen_ecc_route_t29.png)
 
 The design is not signed off. RTL freeze is declared at commit 5286852:
 from there on an RTL change needs a reason from a report, a review or a
@@ -26,15 +26,16 @@ run on it (S4) passed 22 checks, DRC and LVS among them, and leaves setup
 54.6 ps early against 46.85 ps and 0.90% IR drop against the partition's
 0.4%. A rebuild with dense straps over the macros, split tie cells and a
 slew margin on the global route was routing at the end of this work (run
-P12 onward). The top has been routed to GDS with no global route overflow and no router marker (run T21), on the
-views and GDS of the partition's earlier routed pass (run F1, RTL of
-12bd3da), and its whole sign-off run (S2) gave SIGNOFF FAIL with DRC, LVS
-and 21 other checks passed. A reworked top clock stage, routed in trial T28
-on the same views, brings the partition clock pins within 17.8 ps at SS and
-meets hold in shift mode at the scan ports. Both levels still miss setup at
-SS on paths that start at `dfi_cmd_ready`. The function checks (lock,
-design, bench, mutants and coverage) pass at both levels on the current RTL
-(CI on 67cc9a3 and 02b3f32).
+P12 onward). The top has been rebuilt on F3's views and GDS (run T29) and
+routed to GDS with no global route overflow and no router marker. Its
+whole sign-off run (S5) passed 23 checks, DRC, LVS, crossings and IR among
+them. It leaves setup 63.3 ps short at SS on the register response bus in
+the north strip, hold 1.0 ps short at FF on one ring input, 161 slew
+misses on long strip wires and 78.6 ps of clock-pin slew at TT on four
+ring_clk registers, and levels stays open until the partition signs off.
+The function checks (lock, design, bench, mutants and coverage) pass at
+both levels on the current RTL (CI on aefc32e, and the sign-off runs S4
+and S5).
 
 ## Targets and measured results
 
@@ -45,24 +46,25 @@ design, bench, mutants and coverage) pass at both levels on the current RTL
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | 2d58711, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 2d58711, same run (darwen_ecc bench, run bist) | met on RTL |
 | core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | frozen RTL, extracted, after the ECO round and the SLVT swaps: WNS -16.5 ps, TNS -16.9 ps at SS on 2 endpoints, hold met at SS, TT and FF (sign-off run S4; the final stage reads hold 4.3 ps at FF); before the ECO round WNS -85.7 ps, hold -19.4 ps at FF (R4) | runs E7 (the swap stage of daa02bd on the rerouted round of E5), F3 and S4; 5286852, run R4 | open: `dfi_cmd_ready` into the encoded line's clock gate in `rmw_pipe` |
-| core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on the F1 partition's views: WNS -232.6 ps, TNS -3,976 ps at SS, hold -7.1 ps at FF, shift hold -189.1 ps at the scan ports (T21); with the new clock stage WNS -178.1 ps, TNS -2,355 ps, hold 6.7 ps at FF, shift hold 29.2 ps at SS and 7.3 ps at FF (T28) | RTL of 5286852 at the top, F1 partition, runs T21 and T28 | open: `dfiN_cmd_ready` into the F1 partitions; the top not yet on the frozen partition |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on F3's views: setup -63.3 ps and TNS -759 ps at SS (35 endpoints), hold -1.0 ps at FF on one endpoint, shift met (sign-off run S5); on F1's views WNS -232.6 ps (T21) and, with the new clock stage, -178.1 ps (T28) | tree of a4eca98, runs T29 and S5; runs T21 and T28 | open: the register response bus in the north strip, one ring input's hold |
 | partition size | planned 26,000 cells (limit 52,000) | 44,420 cells, 9,572 flops after synthesis | 5286852, run P11 | above the estimate (review finding R18) |
-| top's own logic | planned 12,000 cells (limit 24,000) | 10,348 cells, 3,334 flops after synthesis | 5286852, run T21 | met |
+| top's own logic | planned 12,000 cells (limit 24,000) | 10,377 cells, 3,335 flops after synthesis | tree of a4eca98, run T29 | met |
 | partition starting utilization | 54% | 53.85% (core 97.63 x 174.96 um, with an 8.64 um channel above the macro columns) | 5286852, run P11 | met |
 | SLVT share | at most 28% of cells | 0.17% (96 of 55,412 cells) in the routed partition after the swap stage (scripts/check_slvt.tcl); 0% at the top at placement | run F3; run T7 | met |
 | partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check found no marker, open or short on the routed partition | run F3 and its sign-off run S4 | met |
-| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7 (11,128 um on M7), nothing in the keep-out; sign-off's routing check passed | T21 and its whole sign-off run | met |
-| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 593 to 594 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block on the final netlists | T21 with the F1 partition (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb`), F1 for the partition alone | met on the routed netlists; the frozen partition's F3 passed its shift simulation (16 of 16 chains) |
+| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7 (4,520 um on M7), nothing in the keep-out; sign-off's routing check passed | T29 and its whole sign-off run S5 | met |
+| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 598 to 599 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block on the final netlists | T29 with F3 (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb SCAN_PART_DB=build/ecc_part/final.odb`), F3 for the partition alone | met |
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% and 99.1% | 2d58711, CI's sign-off run on a clean checkout | met |
-| all four modes closed at SS and FF | | partition (F3, sign-off run S4): shift met, func, capture and bist miss setup by 16.5 ps at SS on two endpoints, hold met at SS, TT and FF; top (T21): func, capture and bist miss setup by 232.6 ps at SS and hold by 7.1 ps at FF, shift misses hold at the scan ports by 189.1 ps; flat timing of both levels: func setup -202.3 ps at SS and hold -31.4 ps at FF, shift hold -160.0 ps at SS | runs F3 and S4, T21 and the flat timing of T21 with F1 | open |
-| static IR drop | 0.4% partition, 2.0% top | top: 1.27% on VDD and 0.96% on VSS, and sign-off's ir check passed on the routed top; partition: 0.90% on VDD and 0.93% on VSS | T21 and its whole sign-off run S2; F3 and its run S4 | met at the top; the partition misses, and its new grid (P12 onward) has no figure yet |
-| DRC and LVS | | partition on the frozen RTL: DRC passed (40 of 198 windows, 19,201 markers in 13 stock rules not judged) and every LVS item passed; top: LVS passed (7 of 7) and DRC passed (436 of 2,178 windows, 371,815 markers in 17 stock rules not judged) | S4 on F3; S2 on T21 | met |
-| whole sign-off run | SIGNOFF PASS at every level | partition on the frozen RTL (F3): SIGNOFF FAIL, 22 checks passed (DRC, equiv, mutants, gatesim and power among them), lvs and routing failed only on pending rows with nothing left to hold, slack (-16.5 ps), clocks (port-register skew 54.6 ps against 46.85), electrical and ir open; top on T21: SIGNOFF FAIL, 23 checks passed, clocks (61.02 ps clock-pin slew at TT against 60), constrained (scan hops between clocks without a bound outside shift) and levels failed, crossings, slack and electrical open | S4 on F3 (E7, the swap stage of daa02bd on the rerouted round of E5); S2 on T21 (tree of 0cef18a) | open |
+| all four modes closed at SS and FF | | partition (F3, sign-off run S4): shift met, func, capture and bist miss setup by 16.5 ps at SS on two endpoints, hold met at SS, TT and FF; top (T29, S5): shift met, func, capture and bist miss setup by 63.3 ps at SS and hold by 1.0 ps at FF; flat timing, last run on T21 with F1: func setup -202.3 ps at SS and hold -31.4 ps at FF, shift hold -160.0 ps at SS | runs F3 and S4, T29 and S5, the flat timing of T21 with F1 | open |
+| static IR drop | 0.4% partition, 2.0% top | top: 0.62% on VDD and 0.45% on VSS in sign-off's ir check, which passed; partition: 0.90% on VDD and 0.93% on VSS | T29 and its run S5; F3 and its run S4 | met at the top; the partition misses, and its new grid (P12 onward) has no figure yet |
+| DRC and LVS | | partition on the frozen RTL: DRC passed (40 of 198 windows, 19,201 markers in 13 stock rules not judged) and every LVS item passed; top: LVS passed (7 of 7) and DRC passed (440 of 2,200 windows, 377,240 markers in 17 stock rules not judged) | S4 on F3; S5 on T29 | met |
+| whole sign-off run | SIGNOFF PASS at every level | partition on the frozen RTL (F3): SIGNOFF FAIL, 22 checks passed (DRC, equiv, mutants, gatesim and power among them), lvs and routing failed only on pending rows with nothing left to hold, slack (-16.5 ps), clocks (port-register skew 54.6 ps against 46.85), electrical and ir open; top on T29: SIGNOFF FAIL, 23 checks passed (DRC, LVS, routing, IR, mutants among them), crossings and constrained failed only on pending rows with nothing left to hold, slack, clocks (78.6 ps clock-pin slew at TT against 60), electrical and levels open | S4 on F3 (E7, the swap stage of daa02bd on the rerouted round of E5); S5 on T29 (tree of a4eca98) | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
-Routed figures use extracted wires. The top's run T21 and the flat timing
-rest on the partition of run F1 (RTL of 12bd3da), not on the frozen RTL.
+Routed figures use extracted wires. The flat timing rests on the top's
+run T21 and the partition of run F1 (RTL of 12bd3da), not on the frozen
+RTL, and has not been run on T29 with F3.
 Mutants on the frozen RTL: the partition bench catches 30 of 30 and 20 of
 20. The block bench catches 29 of 30 and 20 of 20. Its survivor changes the
 write buffer's slot choice only when slots 0 to 47 are all in use, while the
