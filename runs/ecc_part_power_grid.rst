@@ -63,5 +63,22 @@ had 5, one of which fed 577 pins of the write buffer.
 .. image:: ecc_part_place_p12.png
    :alt: Partition placed in run P12, with the dense M5 straps over both macro columns
 
-No IR figure of the new grid exists yet. The drop of the other cells and
+The clock stage (C7) and the route (R5) followed with the make targets on
+four cores. The detailed route took 2 hours 52 minutes and stopped at its
+30 iterations with 3 markers, where R4 had left 5:
+
+=====================================  ==========  ==========
+figure                                 R4          R5
+=====================================  ==========  ==========
+clock stage WNS at SS (ps)             -48.7       -55.5
+global route WNS at SS, repaired (ps)  -41.3       -44.6
+router markers                         5           3
+extracted WNS at SS (ps)               -85.7       -67.9
+extracted TNS at SS (ps)               -4,131.1    -5,750.7
+extracted hold at FF (ps)              -19.4       -11.4
+=====================================  ==========  ==========
+
+The ECO round on R5 (E8) started at 12:27 and found one port register
+46.0 ps early, which it buffers. It was still routing when this record was
+written, so no IR, slew or skew figure of the new grid exists yet. The drop of the other cells and
 of the RAM was not looked at, since both stayed under 2 mV.

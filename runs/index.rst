@@ -433,6 +433,26 @@ runs, which give the deck's.
      - not run
      - 7,538
      - ecc_part power grid
+   * - C7
+     - P12 with its clock stage
+     - clock trees and timing repair, propagated clocks
+     - -55.5
+     - -1,522.4
+     - 4.2 (FF)
+     - not run
+     - not run
+     - 8,127
+     - ecc_part power grid
+   * - R5
+     - C7 routed (30-iteration cap)
+     - global and detailed route, extracted before the ECO round
+     - -67.9
+     - -5,750.7
+     - -11.4 (FF)
+     - 0
+     - 3 router markers
+     - 8,323
+     - same record
    * - T21
      - RTL of 5286852 at the top, gates fenced with their registers, channel rows cut, F1 views
      - detailed route and final stage, extracted

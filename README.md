@@ -25,8 +25,9 @@ run on it (S4) passed 22 checks, DRC and LVS among them, and leaves setup
 16.5 ps short at SS on two endpoints, 215 slew misses, one port register
 54.6 ps early against 46.85 ps and 0.90% IR drop against the partition's
 0.4%. A rebuild with dense straps over the macros, split tie cells and a
-slew margin on the global route was routing at the end of this work (run
-P12 onward). The top has been rebuilt on F3's views and GDS (run T29) and
+slew margin on the global route has been routed (runs P12 to R5: 3 router
+markers, WNS -67.9 ps and hold -11.4 ps at FF before its ECO round), and
+its ECO round was running when this was written. The top has been rebuilt on F3's views and GDS (run T29) and
 routed to GDS with no global route overflow and no router marker. Its
 whole sign-off run (S5) passed 23 checks, DRC, LVS, crossings and IR among
 them. It leaves setup 63.3 ps short at SS on the register response bus in
