@@ -35,8 +35,8 @@ the north strip, hold 1.0 ps short at FF on one ring input, 161 slew
 misses on long strip wires and 78.6 ps of clock-pin slew at TT on four
 ring_clk registers, and levels stays open until the partition signs off.
 The function checks (lock, design, bench, mutants and coverage) pass at
-both levels on the current RTL (CI on aefc32e, and the sign-off runs S4
-and S5).
+both levels on the current RTL (CI on aefc32e and 2e6532b, and the
+sign-off runs S4 and S5).
 
 ## Targets and measured results
 
