@@ -80,6 +80,7 @@ if {[dict size $leaves] == 0} {
 set wire_master [[ord::get_db] findMaster [kit_cell BUFx12f]]
 set pin_master [[ord::get_db] findMaster [kit_cell BUFx16f]]
 set index 0
+set feed_users {}
 foreach macro $kit_macros {
     foreach cell [get_cells -filter "ref_name == $macro" *] {
         set iterms {}
@@ -133,8 +134,33 @@ foreach macro $kit_macros {
         foreach iterm $iterms {
             $iterm connect $pin_net
         }
-        $far setLocation $feed_x $feed_y
-        $near setLocation $pin_x $pin_y
+
+        # Keep the pair off the rail ends and off each other's rails
+        # The pin buffer goes one strap pitch beyond the halo, so that its
+        # row has supply via stacks on both sides. At the pin itself it sat
+        # at the start of a row segment with the nearest VDD stack 3.3 um
+        # away and dropped 5.6 mV (run S7). Wire buffers that share a feed
+        # go to rows 1.08 um apart, since four on one rail dropped 3.0 mV.
+        set macro_box [[sta::sta_to_db_inst $cell] getBBox]
+        set push [expr {round(($macro_halo + $strap_pitch) * $dbu)}]
+        set edges [list \
+            [expr {$pin_x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $push}] $pin_y] \
+            [expr {[$macro_box xMax] - $pin_x}] [list [expr {[$macro_box xMax] + $push}] $pin_y] \
+            [expr {$pin_y - [$macro_box yMin]}] [list $pin_x [expr {[$macro_box yMin] - $push}]] \
+            [expr {[$macro_box yMax] - $pin_y}] [list $pin_x [expr {[$macro_box yMax] + $push}]]]
+        set nearest ""
+        foreach {distance point} $edges {
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                lassign $point near_x near_y
+            }
+        }
+        set feed_name [[$driver getInst] getName]
+        set sharing [expr {[dict exists $feed_users $feed_name] ? [dict get $feed_users $feed_name] : 0}]
+        dict set feed_users $feed_name [expr {$sharing + 1}]
+        set step_rows [expr {($sharing + 1) / 2 * ($sharing % 2 ? 1 : -1)}]
+        $far setLocation $feed_x [expr {$feed_y + round($step_rows * 1.08 * $dbu)}]
+        $near setLocation $near_x $near_y
         $far setPlacementStatus PLACED
         $near setPlacementStatus PLACED
         incr index
