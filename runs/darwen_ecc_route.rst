@@ -335,3 +335,43 @@ exception audit of each mode, about 70 minutes each on one core, and had
 not ended when this was written, so T31 has no figure for clock-pin slew
 or port skew. Whether the split leaf clears T29's 78.6 ps at TT is
 therefore not known.
+
+Whole sign-off run on T31 (S9)
+------------------------------
+
+``signoff run signoff/darwen_ecc.toml -j 10 --record`` ran whole on T31
+and F3's views in 102 minutes on ten cores. It ended::
+
+   SIGNOFF OPEN darwen_ecc (not signed off): 25 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========  ======  ================================================================
+check       result  figure or cause
+==========  ======  ================================================================
+slack       OPEN    setup -24.5 ps at SS in func, capture and bist on 21 endpoints (0.31 ns in all), led by ``dfi7_cmd_ready`` into ``u_part7``; hold met in every mode (7.7 ps)
+clocks      OPEN    clock-pin slew 72.1 ps at TT against 60 on 1 of 3,338 pins (``u_reg_bus.stage_rsp_rdata[54]``) in every mode; port skew and the other items passed
+electrical  OPEN    5 slew misses at SS, 5 at TT, 4 at FF, worst 393 ps at ``_16271_/A2``
+levels      OPEN    this checkout holds no partition run of its own, so the partition's GDS has not been judged here
+drc         PASS    440 of 2,200 windows, 377,765 markers in 17 stock rules not judged
+==========  ======  ================================================================
+
+Crossings and constrained now pass, where S5 failed them on an open item
+that had nothing left to hold. Lock, size, structure, placement, design,
+grid, equiv, macros, bench, parasitics, corners, coverage, power, routing,
+IR (0.62% and 0.45%), LVS, mutants, exceptions, sdc and goals passed as
+well.
+
+=====================================  ==========  ==========
+figure                                 S5 on T29   S9 on T31
+=====================================  ==========  ==========
+setup WNS at SS (ps)                   -63.3       -24.5
+endpoints missing setup                35          21
+hold at FF (ps)                        -1.0        7.7
+slew misses at SS, TT, FF              161, 88,    5, 5, 4
+                                       78
+worst clock-pin slew at TT (ps)        78.6        72.1
+clock pins over 60 ps at TT            4           1
+checks passed                          23          25
+=====================================  ==========  ==========
+
+The split of the ring_clk leaf cleared T29's four pins. The one pin left
+is a register response bus stage on a clk leaf, which was not traced.

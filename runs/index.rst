@@ -643,6 +643,16 @@ runs, which give the deck's.
      - not run (routing check: no marker)
      - not recorded
      - darwen_ecc route
+   * - S9
+     - whole sign-off run on T31
+     - SIGNOFF OPEN, 25 passed; slack, clocks, electrical and levels open
+     - -24.5
+     - -309.5
+     - 7.7
+     - 0
+     - passed (440 of 2,200 windows)
+     - 3,669 (top cells)
+     - darwen_ecc route
    * - C1
      - ecc_part, placement of P4, clock stage trial
      - clock trees and timing repair, propagated clocks
