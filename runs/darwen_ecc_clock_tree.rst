@@ -486,3 +486,42 @@ fall in two groups:
 
 Paths out of the partitions miss by up to 7.6 ps. Hold between the levels
 is met by 68.2 ps into the partitions and 51.2 ps out of them at FF.
+
+Flat timing on T31 with F3
+--------------------------
+
+The same script and settings read T31's final netlist and SPEF with F3's.
+The eight sessions ran in two lanes of three cores, 10 to 26 minutes each.
+All figures are in ps:
+
+=================  ==========  ==========  =========  ==========  ==========
+mode and corner    setup WNS   setup TNS   hold WNS   hold TNS    hold fails
+=================  ==========  ==========  =========  ==========  ==========
+func SS            -68.4       -13,064     12.3       0           0
+func FF            not timed   not timed   4.3        0           0
+shift SS           685.1       0           26.0       0           0
+shift FF           not timed   not timed   7.0        0           0
+capture SS         -68.4       -13,064     12.3       0           0
+capture FF         not timed   not timed   4.3        0           0
+bist SS            -68.4       -13,064     12.3       0           0
+bist FF            not timed   not timed   4.3        0           0
+=================  ==========  ==========  =========  ==========  ==========
+
+Hold is met in every mode, where T29 missed by 1.0 ps on its own
+``ring_in_data[47]`` path. The setup misses (496 endpoints, 567 on T29)
+now fall in these groups:
+
+- Scheduler inputs into the skid buffers of the eastern partitions
+  (-68.4 ps at ``sch7_req_addr[21]`` into ``u_part7``). The input delay
+  still counts from a response register of ``u_part0`` that the clock
+  reaches at 617.1 ps, while the skid register of ``u_part7`` gets it at
+  532.3 ps, and the input passes three of the partition's hold buffers
+  before its compare logic.
+- ``dfi_cmd_ready`` into the encoded line's clock gate of each partition
+  (-66.6 ps at ``u_part7``), the partition's own -16.5 ps miss with the
+  same later reference.
+
+The register bus paths into the mode tables, -72.3 ps on T29, now meet
+timing by 30.1 ps. Paths into the partitions meet by 30.1 ps and paths out
+of them by 19.4 ps at SS, and hold between the levels is met by 72.1 ps
+into the partitions and 53.0 ps out of them at FF.

@@ -643,6 +643,16 @@ runs, which give the deck's.
      - not run (routing check: no marker)
      - not recorded
      - darwen_ecc route
+   * - FT31
+     - flat timing on T31 with F3
+     - both levels' final netlists and SPEF, every mode at SS and FF
+     - -68.4
+     - -13,064
+     - 4.3
+     -
+     -
+     -
+     - darwen_ecc clock tree
    * - S9
      - whole sign-off run on T31
      - SIGNOFF OPEN, 25 passed; slack, clocks, electrical and levels open
