@@ -95,21 +95,30 @@ foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_cou
 }
 lassign [::clock_arrival::measure clk] clock_name latencies means
 set early_clock_pins {}
+set late_clock_pins {}
 set earliest 0.0
+set latest 0.0
 dict for {pin corners} $latencies {
     if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
         continue
     }
     set early 0.0
+    set late 0.0
     dict for {corner latency} $corners {
         set early [expr {max($early, [dict get $means $corner] - $latency)}]
+        set late [expr {max($late, $latency - [dict get $means $corner])}]
     }
     set earliest [expr {max($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
     if {$early > 40e-12} {
         lappend early_clock_pins [get_full_name $pin]
     }
+    if {$late > 40e-12} {
+        lappend late_clock_pins [get_full_name $pin]
+    }
 }
 step [format "%d port registers, the earliest %.1f ps before the mean, %d more than 40 ps early" [dict size $port_cells] [expr {1e12 * $earliest}] [llength $early_clock_pins]]
+step [format "the latest port register %.1f ps after the mean, %d more than 40 ps late" [expr {1e12 * $latest}] [llength $late_clock_pins]]
 
 # Skip the round when it has nothing to repair
 # Setup misses beyond 50 ps are left to the placement and the RTL, since a
@@ -288,6 +297,70 @@ if {[file exists $drc_report]} {
     close $in
 }
 step "detailed route left $violations violations"
+set first_violations $violations
+
+# Reroute the neighbourhood of each marker once
+# E8 kept a short to a supply via stack from its 5th iteration to past its
+# 19th. Routed again from scratch together with every net of the cells
+# within 2 um, the marker's nets get tracks that the first route had
+# already taken.
+proc marker_nets {block report margin} {
+    set dbu [$block getDbUnitsPerMicron]
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set nets {}
+    set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+    if {[llength $markers] / 6 != [regexp -all -line {^\s*violation type:} $text]} {
+        fail "could not read every marker of $report"
+    }
+    foreach {- sources x0 y0 x1 y1} $markers {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+        set left [expr {round(($x0 - $margin) * $dbu)}]
+        set bottom [expr {round(($y0 - $margin) * $dbu)}]
+        set right [expr {round(($x1 + $margin) * $dbu)}]
+        set top [expr {round(($y1 + $margin) * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+if {$violations > 0} {
+    set nets [marker_nets $block $drc_report 2.0]
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    step "routing [dict size $nets] nets around $violations markers again"
+    file rename -force $drc_report $reports/eco_drc_first.rpt
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations
+    set violations 0
+    if {[file exists $drc_report]} {
+        set in [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type:} [read $in]]
+        close $in
+    }
+    step "the second route left $violations violations"
+}
+
 check_placement
 check_supplies
 
@@ -314,7 +387,9 @@ dict set figures setup_misses $routed_misses
 dict set figures eco_changed_nets [dict size $changed]
 dict set figures eco_cut_on_pin_nets [dict size $cut_on_pin]
 dict set figures eco_port_clock_buffers [llength $early_clock_pins]
+dict set figures before_latest_port_register_ps [format %.1f [expr {1e12 * $latest}]]
 dict set figures before_earliest_port_register_ps [format %.1f [expr {1e12 * $earliest}]]
+dict set figures drc_violations_first_route $first_violations
 dict set figures drc_violations $violations
 write_figures $build_dir/eco_routed.figures $figures
 set out [open $build_dir/eco_misses_before.txt w]

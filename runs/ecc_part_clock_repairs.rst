@@ -1,0 +1,98 @@
+ecc_part macro clock buffers, clock net splits and marker reroute
+==================================================================
+
+These runs followed the partition's sign-off run S7 on F4, which left IR
+drop, clock-pin slew, port-register skew, one setup path and a short to
+VDD open. They ran on F4's routed database (R5, before its ECO round) and
+on the clean checkout of run M1.
+
+Where the IR drop sits
+----------------------
+
+S7's voltage maps were sorted by drop. Every point over the partition's
+2.8 mV (0.4% of 0.7 V) lies beside a macro clock buffer:
+
+===========================  =====================  ==========  ==========
+cell                         place (um)             VDD (mV)    VSS (mV)
+===========================  =====================  ==========  ==========
+``clkbuf_macro_4``           12.3, 30.0             5.64        5.33
+``clkbuf_macro_3``           12.3, 60.2             5.63        5.21
+``clkbuf_macro_2``           12.3, 90.5             5.14        4.98
+``clkbuf_macro_1``           12.3, 120.7            4.94        4.92
+``clkbuf_macro_wire_1``      47.6, 105.0            3.04        3.10
+===========================  =====================  ==========  ==========
+
+Of the 42 points over the limit on VDD and 47 on VSS, all but 2 and 4 lie
+within 5 um of a pin buffer (``clkbuf_macro_N``), and those are the wire
+buffers. The pin buffers of the west column stood at the pin, which is the
+first site of a row segment beside the macro (x 11.66 um). The nearest VDD
+via stack was the strap at x 15.6 um, so each buffer drew its current
+through 3.3 um of rail fed from one end. All ten wire buffers hang on the
+same feed, ``clkbuf_regs_0_clk`` at (48.1, 104.8), and were legalized side
+by side on a few rails.
+
+The clock stage now puts each pin buffer one strap pitch beyond the halo
+(5.4 um from the macro edge) and the wire buffers of a shared feed on rows
+1.08 um apart (commit e3c4417). The new places were computed on C7's
+database before the change went in: the west pin buffers move from x 11.7
+to 15.9 um and the east ones from 88.8 to 85.8 um, and the wire buffers
+spread from y 100.4 to 110.2 um. Run M1 is the first to build the tree
+with them.
+
+Clock net splits in the ECO round (E10, stopped)
+------------------------------------------------
+
+E10 ran the ECO round on R5 with a step that split clock nets with slow
+edges: a net whose register clock pins saw more than 55 ps at SS, and the
+net above the leaf of any port register more than 40 ps late when that
+leaf's input saw more than 45 ps. A second buffer of the same master, on
+the same input, took the half of the sinks farther from the driver. On
+R5 the step chose four nets::
+
+   3781 port registers, the earliest 46.0 ps before the mean, 1 more than 40 ps early
+   the latest port register 52.9 ps after the mean, 124 more than 40 ps late
+   4 clock nets with slow edges: clknet_2_2_0_clk_regs clknet_2_0__leaf_u_gearbox/g_return[30].entry_clk clknet_2_0_0_u_pipe/encoded_clk clknet_1_0_0_u_pipe/syndrome_clk
+
+``clknet_2_2_0_clk_regs`` spans 19 by 131 um with 13 leaf buffers, and
+its farthest leaf input saw 131.7 ps at SS. The request registers of the
+mode table hang on its leaves.
+
+The split nets have no extracted wires until they are rerouted, so the
+hold repair that follows timed their registers without wire delay. It
+found 273 endpoints under the hold margin where E8 found 177, and inserted
+341 buffers where E8 inserted 182. The detailed route then converged far
+more slowly:
+
+===========================  ======  ======  ======  ======
+markers after iteration      0       1       2       3
+===========================  ======  ======  ======  ======
+E8 (no split)                1,705   187     105     9
+E10 (four splits)            6,017   2,063   1,672   1,449
+===========================  ======  ======  ======  ======
+
+E10 was stopped in its fifth iteration. The step was taken out of the ECO
+round. A split belongs in the clock stage, where the tree is timed on
+estimated wires throughout. That has not been written yet.
+
+Clock gate delay, dry run only
+------------------------------
+
+F4's one setup miss (-15.0 ps) is the enable of ``u_pipe/u_encoded_gate``
+from ``dfi_cmd_ready``, while every path launched from the encoded line
+had more than 275 ps. A step that put a buffer on the clock pin of each
+clock gate whose enable missed setup (by at most 40 ps, with more than 100
+ps on the paths its registers launch) was run on R5 up to its choice and
+stopped there. It chose 31 gates, 27 of them the return-queue gates of the
+gearbox, with enables 0.0 to 34.1 ps short. ``u_encoded_gate`` was not
+among them, since before the swap stage its enable misses by more than 40
+ps. The swaps clear the other 31 without any clock change, so the step
+was not kept.
+
+Reroute around markers
+----------------------
+
+The ECO round now routes once more around any marker that its eight
+iterations leave: the nets of each marker and every net of the cells
+within 2 um of it lose their wires and are routed again. The parser
+stops the stage when it cannot read every marker of the report, which was
+seen on a report with a malformed box.
