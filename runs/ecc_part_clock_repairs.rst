@@ -88,11 +88,14 @@ among them, since before the swap stage its enable misses by more than 40
 ps. The swaps clear the other 31 without any clock change, so the step
 was not kept.
 
-Reroute around markers
-----------------------
+Route around markers again
+-------------------------
 
-The ECO round now routes once more around any marker that its eight
-iterations leave: the nets of each marker and every net of the cells
-within 2 um of it lose their wires and are routed again. The parser
-stops the stage when it cannot read every marker of the report, which was
-seen on a report with a malformed box.
+A second route of the nets around each marker was tried on E8's saved
+ECO database, which holds the two markers. With the nets of the markers
+and every net of the cells within 2 um (552 nets), the second route went
+from 2,839 markers after its first iteration to 707 after its fifth and
+was stopped. The ECO round now routes again only the nets that a marker
+names (``u_mode_table/_0005_`` and ``u_mode_table/net11965`` on E8). Its
+parser stops the stage when it cannot read every marker of the report,
+which was seen on a report with a marker that had no ``srcs`` line.

@@ -299,57 +299,44 @@ if {[file exists $drc_report]} {
 step "detailed route left $violations violations"
 set first_violations $violations
 
-# Reroute the neighbourhood of each marker once
+# Route the nets of each marker once more
 # E8 kept a short to a supply via stack from its 5th iteration to past its
-# 19th. Routed again from scratch together with every net of the cells
-# within 2 um, the marker's nets get tracks that the first route had
-# already taken.
-proc marker_nets {block report margin} {
-    set dbu [$block getDbUnitsPerMicron]
+# 19th. The marker's own nets lose their wires and are routed again from
+# scratch around the rest. With every net of the cells within 2 um as well
+# (552 nets around E8's two markers) the second route still had 707
+# markers after four iterations.
+proc marker_nets {block report} {
     set in [open $report]
     set text [read $in]
     close $in
     set nets {}
-    set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
-    if {[llength $markers] / 6 != [regexp -all -line {^\s*violation type:} $text]} {
+    set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = } $text]
+    if {[llength $markers] / 2 != [regexp -all -line {^\s*violation type:} $text]} {
         fail "could not read every marker of $report"
     }
-    foreach {- sources x0 y0 x1 y1} $markers {
+    foreach {- sources} $markers {
         foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                 dict set nets $name $net
             }
         }
-        set left [expr {round(($x0 - $margin) * $dbu)}]
-        set bottom [expr {round(($y0 - $margin) * $dbu)}]
-        set right [expr {round(($x1 + $margin) * $dbu)}]
-        set top [expr {round(($y1 + $margin) * $dbu)}]
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
     }
     return $nets
 }
 
+set nets {}
 if {$violations > 0} {
-    set nets [marker_nets $block $drc_report 2.0]
+    set nets [marker_nets $block $drc_report]
+}
+if {[dict size $nets]} {
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    step "routing [dict size $nets] nets around $violations markers again"
+    step "routing the [dict size $nets] nets of $violations markers again: [dict keys $nets]"
     file rename -force $drc_report $reports/eco_drc_first.rpt
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations
     set violations 0
