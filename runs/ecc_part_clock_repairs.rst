@@ -74,6 +74,36 @@ E10 was stopped in its fifth iteration. The step was taken out of the ECO
 round. A split belongs in the clock stage, where the tree is timed on
 estimated wires throughout. That has not been written yet.
 
+Clock net splits in the clock stage (C8, trial)
+-----------------------------------------------
+
+The same split was then tried in the clock stage, after the tree was
+built and its long wires buffered, where every net is timed on estimated
+wires. A net was split when a register clock pin saw more than 48 ps or a
+tree buffer input more than 60 ps at SS, in up to three passes. C8 ran it
+on P12's placement in a scratch copy of the clock stage, beside M1's clock
+stage on the same placement without it. The first pass split 12 nets. The
+later passes found 7 and 5 nets that have a single sink and cannot be
+split. The spread is the largest distance of any register's estimated
+clock arrival from the mean, at either corner:
+
+=====================================  ==========  ==========
+figure at the clock stage              M1          C8
+=====================================  ==========  ==========
+worst clock-pin slew at SS (ps)        64.3        47.5
+clock pins over 60 ps                  2           0
+register arrival, latest (ps)          51.0        43.9
+register arrival, earliest (ps)        55.3        58.6
+setup WNS at SS after repair (ps)      -55.6       -67.4
+setup TNS at SS (ps)                   -1,503      -2,234
+hold at SS and FF (ps)                 12.0, 4.2   5.3, 4.3
+cell area (um2)                        8,128.9     8,173.9
+=====================================  ==========  ==========
+
+The split clears the clock-pin slew at the clock stage, but costs 11.8 ps
+of setup before the route. C8 was not routed, so whether the swap stage
+wins that back is not known, and the step is not in the clock stage.
+
 Clock gate delay, dry run only
 ------------------------------
 
