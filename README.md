@@ -30,13 +30,13 @@ left a short to VDD beside a supply via stack, 89 port registers miss the
 skew limit and 3 clock pins miss the slew limit. The top is built on F3.
 
 The top (run T31) is routed on F3's views and GDS with no global route
-overflow and no router marker, and is now repaired on its global route's
-wires before the detailed route. Sign-off's layout and timing checks on it
-(S8) leave setup 24.5 ps short at SS, mostly on input ports that carry
-F3's own miss, and 5 slew misses. The last whole top run (S5 on T29)
-passed 23 checks, DRC, LVS and IR among them. Levels stays open until the
-partition signs off. Flat timing across both levels was run on T29 with
-F3. The function checks (lock, design, bench, mutants and coverage) pass
+overflow and no router marker, and is repaired on its global route's
+wires before the detailed route. The whole sign-off run on it (S9) passed
+25 checks, DRC, LVS, IR and crossings among them, and leaves setup 24.5 ps
+short at SS, mostly on input ports that carry F3's own miss, one clock pin
+at 72.1 ps against 60 at TT and 5 slew misses. Levels stays open until the
+partition signs off. Flat timing across both levels on T31 with F3 meets
+hold in every mode and misses setup by 68.4 ps. The function checks (lock, design, bench, mutants and coverage) pass
 at both levels on the current RTL (CI on aefc32e, 2e6532b and b24e3a4,
 and the sign-off runs S4, S5 and S7).
 
@@ -49,24 +49,24 @@ and the sign-off runs S4, S5 and S7).
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | 2d58711, same run, every read of every run | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,385 (the bench's upper bound, from the TAP update to the ring poll that reads done) | 2d58711, same run (darwen_ecc bench, run bist) | met on RTL |
 | core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | frozen RTL, extracted, after the ECO round and the SLVT swaps: F4 WNS -15.0 ps at SS on 1 endpoint, hold met at SS, TT and FF (4.4 ps at FF) (sign-off run S7); F3 WNS -16.5 ps on 2 endpoints, hold met (S4); before the ECO round R5 read -67.9 ps and hold -11.4 ps at FF | runs E8, E9, F4 and S7 (tree of a4eca98 with the ECO stage of 9224f8e); runs E7, F3 and S4 | open: `dfi_cmd_ready` into the encoded line's clock gate in `rmw_pipe` |
-| core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on F3's views: setup -24.5 ps and TNS -0.31 ns at SS on 21 endpoints (18 of them input ports into the partitions), hold met in every mode (sign-off run S8); T29: -63.3 ps (S5) | 758ffbf, runs T31 and S8; tree of a4eca98, runs T29 and S5 | open: the partitions' own `dfi_cmd_ready` miss and the scheduler inputs |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | routed, extracted, on F3's views: setup -24.5 ps and TNS -0.31 ns at SS on 21 endpoints (18 of them input ports into the partitions), hold met in every mode at 7.7 ps (whole sign-off run S9); T29: -63.3 ps (S5) | 758ffbf, runs T31 and S9; tree of a4eca98, runs T29 and S5 | open: the partitions' own `dfi_cmd_ready` miss and the scheduler inputs |
 | partition size | planned 26,000 cells (limit 52,000) | 44,420 cells, 9,572 flops after synthesis | 5286852, run P11 | above the estimate (review finding R18) |
 | top's own logic | planned 12,000 cells (limit 24,000) | 10,377 cells, 3,335 flops after synthesis | tree of a4eca98, run T29 | met |
 | partition starting utilization | 54% | 53.85% (core 97.63 x 174.96 um, with an 8.64 um channel above the macro columns) | 5286852, run P11 | met |
 | SLVT share | at most 28% of cells | partition: 0.31% (175 of 56,036 cells) in F4 and 0.17% (96 of 55,412) in F3 after the swap stage (scripts/check_slvt.tcl); top: 0% of its 31,996 cells in T31 | runs F4, F3 and T31 | met |
 | partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check found no marker, open or short on F3, and two markers on F4 (a short to VDD and a spacing) | runs F3 and S4, F4 and S7 | met on F3; F4 open |
-| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7, nothing in the keep-out; sign-off's routing check passed | T31 and S8; T29 and S5 | met |
+| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest channel 11.48 um (scripts/check_channels.tcl), signal wire up to M7, nothing in the keep-out; sign-off's routing check passed | T31 and S9; T29 and S5 | met |
 | scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 598 to 599 flops (0.17% apart); top: 4 chains of 786 flops with 3 lockup latches; shift simulation passed on all 132 chains of the block (598 to 787 stages, 3 lockup latches at the top) on T31's and F3's final netlists, as on T29's, and on the 16 chains of F4 alone | T31 with F3 (`make darwen_ecc-scan-sim SCAN_DB=build/darwen_ecc/final.odb SCAN_PART_DB=build/ecc_part/final.odb`), T29 with F3; F4 alone (`make ecc_part-scan-sim SCAN_DB=build/ecc_part/final.odb`) | met |
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% and 99.1% | 2d58711, CI's sign-off run on a clean checkout | met |
-| all four modes closed at SS and FF | | partition (F4, sign-off run S7): shift met, func, capture and bist miss setup by 15.0 ps at SS on one endpoint, hold met at SS, TT and FF; top (T31, S8): shift met, func, capture and bist miss setup by 24.5 ps at SS, hold met; flat timing on T29 with F3: func, capture and bist setup -73.3 ps at SS (567 endpoints) and hold -1.0 ps at FF (one endpoint), shift met | runs F4 and S7, T31 and S8, the flat timing of T29 with F3 | open |
-| static IR drop | 0.4% partition, 2.0% top | top: 0.62% on VDD and 0.45% on VSS in sign-off's ir check on T31 and on T29, which passed both times; partition: 0.81% on VDD and 0.76% on VSS on F4's grid, 0.90% and 0.93% on F3's | T31 and S8, T29 and S5; F4 and S7, F3 and S4 | met at the top; the partition misses |
-| DRC and LVS | | partition: DRC passed on F4 and F3 (40 of 198 windows, 20,093 and 19,201 markers in 13 stock rules not judged); LVS passed every item on F3 and finds one short to VDD on F4; top: LVS passed on T31 and T29 (7 of 7) and DRC passed on T29 (440 of 2,200 windows, 377,240 markers in 17 stock rules not judged); DRC was not run on T31 | S4 on F3, S7 on F4; S8 on T31, S5 on T29 | met on F3 and T29; F4 open |
-| whole sign-off run | SIGNOFF PASS at every level | partition on F4: SIGNOFF OPEN with 22 checks passed (DRC, equiv, mutants, gatesim among them), routing and lvs failed on the short, slack (-15.0 ps), clocks (port skew on 89 registers, clock-pin slew 69.2 ps at TT), electrical and ir open; on F3: SIGNOFF FAIL with 22 passed, slack, clocks, electrical and ir open; top on T29: SIGNOFF FAIL, 23 checks passed (DRC, LVS, routing, IR, mutants among them), slack, clocks (78.6 ps clock-pin slew at TT against 60), electrical and levels open; T31 has had only the timing and layout checks (S8), whose clocks check had not ended at landing | S7 on F4, S4 on F3; S5 on T29 (tree of a4eca98); S8 on T31 | open |
+| all four modes closed at SS and FF | | partition (F4, sign-off run S7): shift met, func, capture and bist miss setup by 15.0 ps at SS on one endpoint, hold met at SS, TT and FF; top (T31, S9): shift met, func, capture and bist miss setup by 24.5 ps at SS, hold met; flat timing on T31 with F3: func, capture and bist setup -68.4 ps at SS (496 endpoints), hold met at SS and FF (4.3 ps), shift met | runs F4 and S7, T31 and S9, FT31 | open |
+| static IR drop | 0.4% partition, 2.0% top | top: 0.62% on VDD and 0.45% on VSS in sign-off's ir check on T31 and on T29, which passed both times; partition: 0.81% on VDD and 0.76% on VSS on F4's grid, 0.90% and 0.93% on F3's | T31 and S9, T29 and S5; F4 and S7, F3 and S4 | met at the top; the partition misses |
+| DRC and LVS | | partition: DRC passed on F4 and F3 (40 of 198 windows, 20,093 and 19,201 markers in 13 stock rules not judged); LVS passed every item on F3 and finds one short to VDD on F4; top: LVS (7 of 7) and DRC passed on T31 (440 of 2,200 windows, 377,765 markers in 17 stock rules not judged) and on T29 | S4 on F3, S7 on F4; S9 on T31, S5 on T29 | met on F3 and T31; F4 open |
+| whole sign-off run | SIGNOFF PASS at every level | partition on F4: SIGNOFF OPEN with 22 checks passed (DRC, equiv, mutants, gatesim among them), routing and lvs failed on the short, slack (-15.0 ps), clocks (port skew on 89 registers, clock-pin slew 69.2 ps at TT), electrical and ir open; on F3: SIGNOFF FAIL with 22 passed, slack, clocks, electrical and ir open; top on T31: SIGNOFF OPEN, 25 checks passed (DRC, LVS, routing, IR, crossings, mutants among them), slack, clocks (72.1 ps clock-pin slew at TT against 60 on one pin), electrical and levels open | S7 on F4, S4 on F3; S9 on T31 | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
 Routed figures use extracted wires. The flat timing rests on the top's
-run T29 and the partition of run F3, both on the frozen RTL.
+run T31 and the partition of run F3, both on the frozen RTL.
 Mutants on the frozen RTL: the partition bench catches 30 of 30 and 20 of
 20. The block bench catches 29 of 30 and 20 of 20. Its survivor changes the
 write buffer's slot choice only when slots 0 to 47 are all in use, while the
