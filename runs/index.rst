@@ -443,6 +443,26 @@ runs, which give the deck's.
      - not run
      - 8,127
      - ecc_part power grid
+   * - C8
+     - P12, clock stage with clock net splits (trial, not kept)
+     - clock trees and timing repair, propagated clocks
+     - -67.4
+     - -2,234.0
+     - 4.3 (FF)
+     - not run
+     - not run
+     - 8,174
+     - ecc_part clock repairs
+   * - C9
+     - P12 again in M1 (clean checkout of e3c4417), macro clock buffers off the rail ends
+     - clock trees and timing repair, propagated clocks
+     - -55.6
+     - -1,502.7
+     - 4.2 (FF)
+     - not run
+     - not run
+     - 8,129
+     - ecc_part clock repairs
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
@@ -463,6 +483,16 @@ runs, which give the deck's.
      - 2 router markers
      - not recorded
      - ecc_part power grid
+   * - E10
+     - ECO round on R5 with clock net splits (not kept)
+     - stopped in the fifth detailed route iteration
+     - -67.9 (before)
+     - -5,750.7 (before)
+     -
+     - 0
+     - 1,449 router markers after four iterations
+     - not recorded
+     - ecc_part clock repairs
    * - E9
      - swap stage on E8
      - 175 cells swapped to SLVT, every wire kept, extracted
