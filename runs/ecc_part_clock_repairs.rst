@@ -119,7 +119,7 @@ ps. The swaps clear the other 31 without any clock change, so the step
 was not kept.
 
 Route around markers again
--------------------------
+--------------------------
 
 A second route of the nets around each marker was tried on E8's saved
 ECO database, which holds the two markers. With the nets of the markers
