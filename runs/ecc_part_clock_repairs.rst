@@ -129,3 +129,14 @@ was stopped. The ECO round now routes again only the nets that a marker
 names (``u_mode_table/_0005_`` and ``u_mode_table/net11965`` on E8). Its
 parser stops the stage when it cannot read every marker of the report,
 which was seen on a report with a marker that had no ``srcs`` line.
+
+On E8's database that second route of the two nets took 42 minutes on
+four cores and ended with the same two markers at the same places::
+
+   routing the 2 nets of 2 markers again: u_mode_table/_0005_ u_mode_table/net11965
+   the second route left 2 violations
+
+So the step does not clear E8's short. It stays in the ECO round because
+run M1 had started its ECO round with it, and whether it helps elsewhere
+is not known. The short wants a change of placement in the mode table's
+north-west corner, which has not been made.
