@@ -101,8 +101,24 @@ cell area (um2)                        8,128.9     8,173.9
 =====================================  ==========  ==========
 
 The split clears the clock-pin slew at the clock stage, but costs 11.8 ps
-of setup before the route. C8 was not routed, so whether the swap stage
-wins that back is not known, and the step is not in the clock stage.
+of setup before the route. C8 was then taken through the global route
+stage, with its repair on the global route's wires, beside M1's:
+
+=====================================  ==========  ==========
+figure after the global route stage    M1          C8
+=====================================  ==========  ==========
+setup WNS at SS before repair (ps)     -94.3       -76.6
+setup WNS at SS after repair (ps)      -29.0       -42.2
+setup TNS at SS after repair (ps)      -289.3      -685.4
+hold at SS (ps)                        -7.9        2.7
+hold at FF (ps)                        -13.9       -7.3
+overflow                               0           0
+cell area (um2)                        8,316.8     8,404.7
+=====================================  ==========  ==========
+
+C8 starts the repair 17.7 ps better and ends it 13.2 ps worse, with 88
+um2 more cells. It was not routed in detail, so its clock-pin slew on
+extracted wires is not known, and the step is not in the clock stage.
 
 Clock gate delay, dry run only
 ------------------------------
@@ -140,3 +156,22 @@ So the step does not clear E8's short. It stays in the ECO round because
 run M1 had started its ECO round with it, and whether it helps elsewhere
 is not known. The short wants a change of placement in the mode table's
 north-west corner, which has not been made.
+
+Clean checkout of e3c4417 and later (M1)
+----------------------------------------
+
+``make signoff`` started on a clean clone of main with the partition
+stages on four cores. The clone was brought up to each later commit
+before the stage that the commit changes had begun: the clock stage ran
+with e3c4417 and the ECO round with 713affb. Placement repeated P12
+exactly (WNS -5.6 ps, TNS -43.1 ps, 60.97% of the core after repair). The
+clock stage (C9) repeated C7 within 0.6 ps. The detailed route (R6) left
+8 router markers where R5 left 3, and its extracted timing read::
+
+   routed: wns_slow_ps -63.6 hold_slow_ps -1.1 wns_fast_ps 162.8 hold_fast_ps -16.4 tns_ps -2937.8
+   3781 port registers, the earliest 48.8 ps before the mean, 1 more than 40 ps early
+   the latest port register 41.4 ps after the mean, 10 more than 40 ps late
+
+On R5 the latest port register was 52.9 ps after the mean, with 124 more
+than 40 ps late. The ECO round rerouted 1,247 nets and its eight detailed
+route iterations left 10 markers (2,273, 194, 141, 33, 16, 16, 10, 10).

@@ -463,6 +463,26 @@ runs, which give the deck's.
      - not run
      - 8,129
      - ecc_part clock repairs
+   * - G8
+     - C8 through the global route stage (trial)
+     - global route and repair on its wires
+     - -42.2
+     - -685.4
+     - -7.3 (FF)
+     - 0
+     - not run
+     - 8,405
+     - ecc_part clock repairs
+   * - R6
+     - C9 routed in M1 (30-iteration cap)
+     - global and detailed route, extracted before the ECO round
+     - -63.6
+     - -2,937.8
+     - -16.4 (FF)
+     - 0
+     - 8 router markers
+     - 8,317
+     - ecc_part clock repairs
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
