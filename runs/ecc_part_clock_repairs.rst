@@ -175,3 +175,11 @@ clock stage (C9) repeated C7 within 0.6 ps. The detailed route (R6) left
 On R5 the latest port register was 52.9 ps after the mean, with 124 more
 than 40 ps late. The ECO round rerouted 1,247 nets and its eight detailed
 route iterations left 10 markers (2,273, 194, 141, 33, 16, 16, 10, 10).
+
+All 7 markers left after the eighth iteration lie in the same corner as
+E8's, between x 6.9 and 11.4 um and y 173.0 and 174.8 um, beside the VDD
+via stacks of the M5 straps at x 6.97 and 11.29 um: three M3 spacings
+or shorts to VDD and four end-of-line markers of one net at a register's
+M2 pin. On E8's database the short's net runs an M4 segment along the
+track of a VDD via landing (y 174.144 to 174.168 um over the landing at
+x 11.23 to 11.35 um), which the router kept through every iteration.
