@@ -28,6 +28,12 @@ global route repaired with margin; sign-off run S7) leaves setup 15.0 ps
 short on one endpoint, 32 slew misses and 0.81% IR drop, but its ECO round
 left a short to VDD beside a supply via stack, 89 port registers miss the
 skew limit and 3 clock pins miss the slew limit. The top is built on F3.
+Every point of F4 over the partition's IR limit lies beside a macro clock
+buffer, and the clock stage now places those buffers away from the rail
+ends (commit e3c4417). `make signoff` on a clean checkout (run M1) has
+taken the partition with that change through its detailed route and its
+ECO route, which left 7 router markers in the same corner of the mode
+table as F4's short, so no partition or top result of M1 is final yet.
 
 The top (run T31) is routed on F3's views and GDS with no global route
 overflow and no router marker, and is repaired on its global route's
