@@ -183,3 +183,9 @@ or shorts to VDD and four end-of-line markers of one net at a register's
 M2 pin. On E8's database the short's net runs an M4 segment along the
 track of a VDD via landing (y 174.144 to 174.168 um over the landing at
 x 11.23 to 11.35 um), which the router kept through every iteration.
+
+The second route of the 4 marker nets started at 00:45 and had 92 markers
+after its first iteration (01:20). M1 was still in that route when this
+record was written, so the swap stage, the final stage and the sign-off
+runs of M1 have not run. The same build folder resumes from the last
+saved stage.
