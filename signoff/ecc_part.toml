@@ -52,7 +52,24 @@ modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.468]
 output_ns = [0.0, 0.468]
 
-# Every port in scan shift gets half the 10 ns period
+# In scan shift the same bus registers shift on the same balanced clock
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "reg_req_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+output_ns = [0.0, 5.0]
+
+# Every other port in scan shift gets half the 10 ns period
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -90,6 +107,11 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # The partition keeps its registered reset in every mode (design review R23)
+[[allow]]
+what = "latch"
+names = ["scan_branch_lockup_*"]
+reason = "DLLx1 lockup latches where a partition chain passes from one clock branch to another after the clock tree is built, transparent while the launching clock is low"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

@@ -36,9 +36,16 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 # Functional ports
 # Their registers shift too, so they keep half the shift period for the
 # paths that the scan muxes leave open (reset and port feedthroughs).
-set functional_inputs [get_ports {rst_n sch_req_valid sch_req_write sch_req_addr* sch_req_tag* sch_req_wdata* sch_req_wmask* dfi_cmd_ready dfi_rddata* reg_req_* bist_active bist_op* bist_addr* bist_background* bist_invert}]
+set functional_inputs [get_ports {sch_req_valid sch_req_write sch_req_addr* sch_req_tag* sch_req_wdata* sch_req_wmask* dfi_cmd_ready dfi_rddata*}]
 set functional_outputs [get_ports {sch_req_ready sch_rsp_* dfi_cmd_valid dfi_cmd_write dfi_cmd_addr* dfi_wrdata* reg_rsp_* err_* bist_fail* bist_idle}]
 set_input_delay {*}$outside -max 5000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
+
+# Register, BIST and reset inputs
+# The top's bus registers that drive them shift on the same balanced clock
+# as in the functional mode, so they keep the functional mode's 20 ps minimum.
+set bus_inputs [get_ports {rst_n reg_req_* bist_active bist_op* bist_addr* bist_background* bist_invert}]
+set_input_delay {*}$outside -max 5000 $bus_inputs
+set_input_delay {*}$outside -min 20 $bus_inputs
 set_output_delay {*}$outside -max 5000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
