@@ -17,6 +17,9 @@ ECC_PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 FLOW_LIB := $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/lib/*))
 ECC_PART_SETUP := flow/ecc_part/setup.tcl $(FLOW_LIB)
 ECC_PART_SDC := $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/constraints/ecc_part/*.sdc))
+# Only the final stage times the test modes. The stages before it read the
+# functional constraints alone, so a test mode's change reruns only the final stage.
+ECC_PART_FUNC_SDC := constraints/ecc_part/func.sdc
 
 # Stop a piped recipe when the tool fails
 ecc_part-% $(ECC_PART_BUILD)/%: SHELL := /bin/bash
@@ -49,7 +52,7 @@ $(ECC_PART_BUILD)/synth/ecc_part.v: $(ECC_PART_BUILD)/synth/inputs.sha256
 
 # Floorplan, power grid and placement
 $(ECC_PART_BUILD)/floorplan.inputs.sha256: FORCE
-	$(call content_stamp,floorplan,flow/ecc_part/floorplan.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,floorplan,flow/ecc_part/floorplan.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/floorplan.odb: $(ECC_PART_BUILD)/synth/ecc_part.v $(ECC_PART_BUILD)/floorplan.inputs.sha256
 	@mkdir -p $(ECC_PART_LOGS)
@@ -62,7 +65,7 @@ $(ECC_PART_BUILD)/power.odb: $(ECC_PART_BUILD)/floorplan.odb $(ECC_PART_BUILD)/p
 	cd $(FLOW_ROOT) && DESIGN=ecc_part $(OPENROAD) -no_init -threads $(ECC_PART_THREADS) -exit flow/ecc_part/power.tcl 2>&1 | tee $(ECC_PART_LOGS)/power.log
 
 $(ECC_PART_BUILD)/place.inputs.sha256: FORCE
-	$(call content_stamp,placement,flow/ecc_part/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl scripts/scan_trace.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,placement,flow/ecc_part/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl scripts/scan_trace.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/place.odb: $(ECC_PART_BUILD)/power.odb $(ECC_PART_BUILD)/place.inputs.sha256
 	cd $(FLOW_ROOT) && DESIGN=ecc_part $(OPENROAD) -no_init -threads $(ECC_PART_THREADS) -exit flow/ecc_part/place.tcl 2>&1 | tee $(ECC_PART_LOGS)/place.log
@@ -83,14 +86,14 @@ ecc_part-final: $(ECC_PART_BUILD)/final.odb $(ECC_PART_TIMING)
 
 # Clock tree
 $(ECC_PART_BUILD)/clock.inputs.sha256: FORCE
-	$(call content_stamp,the clock tree,flow/ecc_part/clock.tcl flow/clock_strays.tcl flow/scan_reorder.tcl scripts/scan_trace.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,the clock tree,flow/ecc_part/clock.tcl flow/clock_strays.tcl flow/scan_reorder.tcl scripts/scan_trace.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/clock.odb: $(ECC_PART_BUILD)/place.odb $(ECC_PART_BUILD)/clock.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/clock.tcl 2>&1 | tee $(ECC_PART_LOGS)/clock.log
 
 # Global and detailed routing
 $(ECC_PART_BUILD)/route.inputs.sha256: FORCE
-	$(call content_stamp,routing,flow/ecc_part/route.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,routing,flow/ecc_part/route.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/groute.odb: $(ECC_PART_BUILD)/clock.odb $(ECC_PART_BUILD)/route.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/route.tcl 2>&1 | tee $(ECC_PART_LOGS)/groute.log
@@ -100,13 +103,13 @@ $(ECC_PART_BUILD)/route.odb: $(ECC_PART_BUILD)/groute.odb
 
 # Timing ECO on the extracted route: repair and reroute, then threshold swaps
 $(ECC_PART_BUILD)/eco.inputs.sha256: FORCE
-	$(call content_stamp,the ECO,flow/ecc_part/eco.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,the ECO,flow/ecc_part/eco.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/eco_routed.odb: $(ECC_PART_BUILD)/route.odb $(ECC_PART_BUILD)/eco.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/eco.tcl 2>&1 | tee $(ECC_PART_LOGS)/eco.log
 
 $(ECC_PART_BUILD)/eco_swap.inputs.sha256: FORCE
-	$(call content_stamp,the ECO swaps,flow/ecc_part/eco_swap.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_SDC))
+	$(call content_stamp,the ECO swaps,flow/ecc_part/eco_swap.tcl flow/ecc_part/eco_timing.tcl $(ECC_PART_SETUP) $(ECC_PART_FUNC_SDC))
 
 $(ECC_PART_BUILD)/eco.odb: $(ECC_PART_BUILD)/eco_routed.odb $(ECC_PART_BUILD)/eco_swap.inputs.sha256
 	$(ECC_PART_OPENROAD) flow/ecc_part/eco_swap.tcl 2>&1 | tee $(ECC_PART_LOGS)/eco_swap.log
