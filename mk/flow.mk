@@ -132,8 +132,10 @@ $(ECC_PART_BUILD)/final_%.figures: $(ECC_PART_BUILD)/final.odb
 	  $(ECC_PART_OPENROAD) flow/ecc_part/final.tcl 2>&1 | tee $(ECC_PART_LOGS)/final_$*.log
 
 # Whole sign-off run on the final layout
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ecc_part-signoff: $(ECC_PART_BUILD)/final.odb
-	cd $(FLOW_ROOT) && taskset -c $(ECC_PART_CPUS) $(SIGNOFF) run signoff/ecc_part.toml -j 4 --out build/signoff/ecc_part.full 2>&1 | tee $(ECC_PART_LOGS)/signoff.log
+	cd $(FLOW_ROOT) && taskset -c $(ECC_PART_CPUS) $(SIGNOFF) run signoff/ecc_part.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/ecc_part.full 2>&1 | tee $(ECC_PART_LOGS)/signoff.log
 
 # Checks on the placed partition
 ecc_part-early: $(ECC_PART_BUILD)/place.odb

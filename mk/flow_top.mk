@@ -177,7 +177,7 @@ TOP_SIGNOFF_CPUS ?= $(TOP_CPUS)
 TOP_SIGNOFF_JOBS ?= 4
 darwen_ecc-signoff: darwen_ecc-final
 	cd $(FLOW_ROOT) && taskset -c $(TOP_SIGNOFF_CPUS) $(SIGNOFF) run signoff/darwen_ecc.toml -j $(TOP_SIGNOFF_JOBS) \
-	  --out build/signoff/darwen_ecc.full 2>&1 | tee $(TOP_LOGS)/signoff.log
+	  $(SIGNOFF_FLAGS) --out build/signoff/darwen_ecc.full 2>&1 | tee $(TOP_LOGS)/signoff.log
 
 # Early sign-off on the placed top, or on its netlist
 darwen_ecc-early: $(TOP_BUILD)/place.odb
