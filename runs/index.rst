@@ -733,6 +733,76 @@ runs, which give the deck's.
      - not run
      - 8,013.8
      - ecc_part chain order
+   * - P19
+     - depth 8 at 791d6e4, clean-checkout run M3, eight threads
+     - placement
+     - -3.3
+     - -11.1
+     - 16.2 (ideal clocks)
+     - 0
+     - not run
+     - 7,245.1
+     - ecc_part routed at tracker depth 8
+   * - C15
+     - P19, clock stage with chains cut by clock branch
+     - clock trees, 116 lockup latches, setup and hold repair
+     - -34.5
+     - -694.7
+     - 4.9 (FF)
+     - not run
+     - not run
+     - 7,892.4
+     - ecc_part routed at tracker depth 8
+   * - G14
+     - C15 through the global route stage
+     - global route and repair on its wires
+     - -49.3
+     - -1,810.8
+     - -11.3 (FF)
+     - 0
+     - not run
+     - 8,045.0
+     - ecc_part routed at tracker depth 8
+   * - R9
+     - G14, detailed route
+     - detailed route, no marker after 7 iterations in 59 minutes on eight threads; extracted in the ECO round
+     - -70.3
+     - -4,424.8
+     - -5.6 (FF)
+     - 0
+     - 0
+     - 8,045.0
+     - ecc_part routed at tracker depth 8
+   * - E14
+     - ECO round on R9, then 132 SLVT swaps
+     - ECO route and swaps; 19 slew misses repaired, 444 nets rerouted
+     - 0.0
+     - 0.0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - not recorded
+     - ecc_part routed at tracker depth 8
+   * - F7
+     - final stage of E14
+     - final database, GDS, timing of every mode; no electrical miss, 4 clock pins over 60 ps at TT (60.7 ps)
+     - 0.0
+     - 0.0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 8,053.3
+     - ecc_part routed at tracker depth 8
+   * - S13
+     - whole sign-off run on F7 (M3), -j4 on eight cores
+     - SIGNOFF FAIL, 21 passed; routing, LVS and electrical fail only on their pending rows; structure (116 lockup latches not allowed), record, shift hold at FF (-8.3 ps on bist_addr) and clocks (port-register skew 68.2 ps, clock-pin slew 60.7 ps at TT) fail
+     - 0.0
+     - 0.0
+     - -8.3 (shift, FF)
+     - not run
+     - 0 router markers; DRC deck passed
+     - not recorded
+     - ecc_part routed at tracker depth 8
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
