@@ -121,7 +121,7 @@ darwen_ecc-eco: $(TOP_BUILD)/eco.odb
 # The second session repairs shift hold on the database of the first. A
 # failure there removes clock.odb, so that make runs both again.
 $(TOP_BUILD)/clock.inputs.sha256: TOP_FORCE
-	$(call top_stamp,the top clock trees,flow/darwen_ecc/clock.tcl flow/darwen_ecc/clock_shift.tcl flow/clock_strays.tcl $(TOP_LATE_TCL) $(TOP_SDC))
+	$(call top_stamp,the top clock trees,flow/darwen_ecc/clock.tcl flow/darwen_ecc/clock_shift.tcl flow/clock_strays.tcl flow/scan_reorder_runs.tcl scripts/scan_trace.tcl $(TOP_LATE_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/clock.odb: $(TOP_PLACE_DB) $(PART_LIBS) $(TOP_BUILD)/clock.inputs.sha256
 	@mkdir -p $(TOP_LOGS)

@@ -516,7 +516,7 @@ detailed_placement -max_displacement {20 180}
 check_placement -verbose
 
 # Put the scan chains in order by clock leaf
-source $flow_root/flow/scan_reorder.tcl
+source $flow_root/flow/scan_reorder_runs.tcl
 
 # Read the budgets again against the built tree
 # at_mean_arrival now names a reference register for each clock.
