@@ -80,6 +80,15 @@ output to the leaf outputs takes 96 to 106 ps at SS, where a leaf elsewhere
 takes about 30 ps, and most of it is wire delay. F6 passed both items with
 the old pin plan.
 
+The sign-off run was repeated on the same layout with those changes and
+``--record`` (S14, in run M3b, the continuation of M3 at commit 4074630).
+Shift hold at FF now passes by 4.2 ps, structure passes with the latches
+listed, and clocks is the only open check::
+
+   PASS  slack        72 of 72 items passed, 1448 s
+   OPEN  clocks       7 of 20 items passed, 3415 s
+   SIGNOFF OPEN ecc_part (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 =================================  =============  =============
 figure                             F6 (M2)        F7 (M3)
 =================================  =============  =============

@@ -803,6 +803,16 @@ runs, which give the deck's.
      - 0 router markers; DRC deck passed
      - not recorded
      - ecc_part routed at tracker depth 8
+   * - S14
+     - whole sign-off run on F7 (M3) at a65e767's constraints (shift bus minimum 20 ps, lockup latches listed), -j4 on eight cores, figures recorded
+     - SIGNOFF OPEN, 26 passed; open: clocks only (port-register skew 68.2 ps at SS, clock-pin slew 60.7 ps at TT on 4 pins); shift hold at FF +4.2 ps
+     - 0.0
+     - 0.0
+     - 4.2 (FF)
+     - not run
+     - 0 router markers; DRC deck passed
+     - 8,053.3
+     - ecc_part routed at tracker depth 8
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
