@@ -813,6 +813,116 @@ runs, which give the deck's.
      - 0 router markers; DRC deck passed
      - 8,053.3
      - ecc_part routed at tracker depth 8
+   * - C16
+     - P19 (M3's placement), scattered tree nets split (leaves beyond 30 um), port-register subtrees moved by the nearest number of delay stages
+     - clock trees and timing repair, propagated clocks
+     - -14.6
+     - -14.6
+     - 4.8 (FF)
+     - not run
+     - not run
+     - 7,829.0
+     - ecc_part port skew
+   * - G15
+     - C16 through the global route stage
+     - global route and repair on its wires
+     - -23.2
+     - -436.6
+     - -6.9 (FF)
+     - 0
+     - not run
+     - 7,970.6
+     - ecc_part port skew
+   * - C17
+     - C16 on four threads
+     - clock trees and timing repair; database identical to C16's
+     - -14.6
+     - -14.6
+     - 4.8 (FF)
+     - not run
+     - not run
+     - 7,829.0
+     - ecc_part port skew
+   * - G16
+     - C17 through the global route stage
+     - global route and repair
+     - -23.2
+     - -436.6
+     - -6.9 (FF)
+     - 0
+     - not run
+     - 7,970.6
+     - ecc_part port skew
+   * - C18
+     - as C16, leaves split beyond 25 um
+     - clock trees and timing repair
+     - -14.6
+     - -14.6
+     - 4.8 (FF)
+     - not run
+     - not run
+     - 7,832.5
+     - ecc_part port skew
+   * - G17
+     - C18 through the global route stage
+     - global route and repair
+     - -22.5
+     - -60.2
+     - -11.9 (FF)
+     - 0
+     - not run
+     - 7,975.2
+     - ecc_part port skew
+   * - C19
+     - as C16, copies of buffers placed halfway to their group
+     - clock trees and timing repair
+     - -7.7
+     - -7.7
+     - 4.8 (FF)
+     - not run
+     - not run
+     - 7,832.9
+     - ecc_part port skew
+   * - G18
+     - C19 through the global route stage; register tree moved two stages, 31.3 ps early
+     - global route and repair
+     - -3.0
+     - -3.0
+     - -3.9 (FF)
+     - 0
+     - not run
+     - 7,975.7
+     - ecc_part port skew
+   * - C20
+     - halfway copies, leaves beyond 25 um, nearest stage count
+     - stopped in setup repair once G18 showed the overshoot
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ecc_part port skew
+   * - C21
+     - halfway copies, leaves beyond 25 um, only whole stages within the offset (the clock stage as committed)
+     - clock trees and timing repair
+     - -6.6
+     - -12.5
+     - 4.7 (FF)
+     - not run
+     - not run
+     - 7,827.5
+     - ecc_part port skew
+   * - G19
+     - C21 through the global route stage; port registers -29.7 to +16.2 ps at SS, worst clock pin 39.7 ps at TT
+     - global route and repair
+     - -11.7
+     - -107.1
+     - -7.8 (FF)
+     - 0
+     - not run
+     - 7,972.3
+     - ecc_part port skew
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
