@@ -8,8 +8,9 @@ odb = "build/darwen_ecc/final.odb"
 gds = "build/darwen_ecc/final.gds"
 
 # Bumps of the top grid: a 16 um pad every 50 um on each rail's M9 straps,
-# each given as five points along the strap under the pad. The final stage
-# checks these against the built straps.
+# each given as five points along the strap under the pad. The power stage
+# writes them to build/darwen_ecc/power_sources.toml, from which they are
+# copied here, and the final stage checks them against the built straps.
 [power]
 sources.VDD = [
     ["M9", 49.20, 42.00], ["M9", 49.20, 46.00], ["M9", 49.20, 50.00], ["M9", 49.20, 54.00], ["M9", 49.20, 58.00],
@@ -164,10 +165,6 @@ sources.VSS = [
     ["M9", 924.20, 17.00], ["M9", 924.20, 21.00], ["M9", 924.20, 25.00], ["M9", 924.20, 29.00], ["M9", 924.20, 33.00],
     ["M9", 924.20, 67.00], ["M9", 924.20, 71.00], ["M9", 924.20, 75.00], ["M9", 924.20, 79.00], ["M9", 924.20, 83.00],
     ["M9", 924.20, 117.00], ["M9", 924.20, 121.00], ["M9", 924.20, 125.00], ["M9", 924.20, 129.00], ["M9", 924.20, 133.00],
-    ["M9", 924.20, 167.00], ["M9", 924.20, 171.00], ["M9", 924.20, 175.00], ["M9", 924.20, 179.00], ["M9", 924.20, 183.00],
-    ["M9", 974.20, 17.00], ["M9", 974.20, 21.00], ["M9", 974.20, 25.00], ["M9", 974.20, 29.00], ["M9", 974.20, 33.00],
-    ["M9", 974.20, 67.00], ["M9", 974.20, 71.00], ["M9", 974.20, 75.00], ["M9", 974.20, 79.00], ["M9", 974.20, 83.00],
-    ["M9", 974.20, 117.00], ["M9", 974.20, 121.00], ["M9", 974.20, 125.00], ["M9", 974.20, 129.00], ["M9", 974.20, 133.00],
 ]
 
 # Functional ports in scan shift: half the 10 ns shift period
