@@ -1203,6 +1203,26 @@ runs, which give the deck's.
      - 0
      - not recorded
      - darwen_ecc ECO round on M1's routed top
+   * - T34
+     - the top of M3 (a65e767) on F7's views, from the floorplan; final stage on the ECO round's routed database (530b56a's bump points)
+     - placement, clock trees, global and detailed route, ECO round (clock pins 13.4 to 8.7 ps apart, over its 5 ps aim), final stage, extracted
+     - -77.7
+     - -1,459.0
+     - 10.1 (FF)
+     - 0
+     - 0
+     - 31,464 cells (top)
+     - darwen_ecc on the depth-8 partition
+   * - S15
+     - signoff run --release on F7 (M3), -j4 on four cores
+     - SIGNOFF FAIL, 27 passed; failed: clocks (port-register skew 68.2 ps, clock-pin slew 60.7 ps at TT)
+     - 0.0
+     - 0.0
+     - 4.2 (FF)
+     - not run
+     - 0 router markers; DRC deck passed
+     - 8,053.3
+     - release 1.0
    * - S11
      - whole sign-off run on T32 (M1), -j4 on six cores
      - SIGNOFF FAIL, 24 passed (DRC, LVS, clocks' items, IR, crossings, mutants among them); clocks fails only on its pending row, record on figures older than T32; slack, electrical and levels open
