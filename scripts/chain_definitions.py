@@ -110,8 +110,11 @@ def write_stil(path, design, chains, inner_chains, clock_ports):
         cells, latches, clocks = expand(chain, inner_chains)
         if len(cells) != chain["length"]:
             stop(f"chain {chain['index']} expands to {len(cells)} cells against its length {chain['length']}")
-        if len(latches) != chain["latches"]:
-            stop(f"chain {chain['index']} has {len(latches)} lockup latches against {chain['latches']}")
+        # Count the partition's own lockup latches with those of the chain
+        expected = chain["latches"] + sum(inner_chains[stage["inner"]]["latches"]
+                                          for stage in chain["stages"] if stage["kind"] == "block")
+        if len(latches) != expected:
+            stop(f"chain {chain['index']} has {len(latches)} lockup latches against {expected}")
         stored_out = cells[-1][1]
         lines += [f"  ScanChain chain{chain['index']} {{",
                   f"    ScanLength {chain['length']};",
@@ -129,7 +132,7 @@ def write_stil(path, design, chains, inner_chains, clock_ports):
         lines[-1] += ";"
         lines.append("  }")
         partitions = sorted({name.split("/")[0] for name, _ in cells if name.startswith("u_part")})
-        rows.append([chain["index"], chain["in"], chain["out"], chain["length"], chain["latches"],
+        rows.append([chain["index"], chain["in"], chain["out"], chain["length"], expected,
                      int(chain["inverted"]), " ".join(sorted(clocks)), " ".join(partitions) or "top"])
         if stored_out == chain["inverted"]:
             stop(f"chain {chain['index']}: the last cell's polarity does not give the stated inversion at {chain['out']}")
