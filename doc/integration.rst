@@ -1,7 +1,7 @@
 Darwen-ECC integration
 ======================
 
-Darwen-ECC is a hard block of 992.1 um by 214.7 um that serves four DDR5
+Darwen-ECC is a hard block of 971.4 um by 214.7 um that serves four DDR5
 channels as eight 40-bit sub-channels. Its eight ``ecc_part`` partitions stand
 in one row along the south edge, under a north strip that carries the clock
 trunk and the register, error and BIST buses, and a west zone holds the ring
@@ -12,13 +12,17 @@ are in the `Darwen-ECC interface <interface.html>`__ chapter, and the design is
 in the `Darwen-ECC plan <plan.html>`__.
 
 Every figure below comes from the layouts that the hand-off views are cut
-from, the block of run T32 on the partition of run F5, unless another run is
-named. Neither level is signed off, and the README lists what is still open.
+from, the block of run T34 on the partition of run F7, unless another run is
+named. The partition's sign-off run is S14 and the block's is S16, and the IR
+drop and power of each level come from its own run. Flat timing across both
+levels is run FT33, and the gate-level BIST run and the comparison of the block
+Liberty with flat timing belong to the hand-off run H2. Neither level is signed
+off, and the README lists what is still open.
 
 Outline and pins
 ----------------
 
-The die is 992.088 um by 214.650 um with its origin at the south-west corner.
+The die is 971.352 um by 214.650 um with its origin at the south-west corner.
 Every signal pin is a 0.3 um deep shape on the die edge. The scheduler and DFI
 pins of partition *p* sit over and under that partition, so each bus drops
 straight into it.
@@ -34,24 +38,24 @@ straight into it.
    * - ``sch0_*`` to ``sch7_*``, 1,144 pins each
      - north
      - M3, M5
-     - x from 71.7 + 111.9\ *p* to 150.9 + 111.9\ *p*
+     - x from 75.4 + 109.296\ *p* to 149.2 + 109.296\ *p*
    * - ``clk``
      - north
      - M5
-     - x = 499.0
+     - x = 488.7
    * - ``dfi0_*`` to ``dfi7_*``, 687 pins each
      - south
      - M3, M5
-     - x from 66.8 + 111.9\ *p* to 146.8 + 111.9\ *p*
+     - x from 66.6 + 109.296\ *p* to 144.5 + 109.296\ *p*
    * - ``scan_in`` and ``scan_out`` bits 0 to 127
      - south
      - M3, M5
-     - x from 62.0 to 933.0, under their partitions
+     - x from 62.0 to 912.4, under their partitions
    * - ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data``
      - west
      - M4
-     - y from 43.3 to 211.4
+     - y from 43.4 to 211.4
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``
      - west
      - M4
@@ -64,7 +68,7 @@ straight into it.
    * - ``ring_out_valid``, ``ring_out_data``
      - east
      - M4
-     - y from 6.2 to 168.4
+     - y from 6.3 to 168.4
 
 The block's signals are routed on M2 to M7, and its LEF obstructs M1 to M7 over
 the whole die except the fuse keep-out. M8 and M9 carry only the block's power
@@ -75,12 +79,12 @@ Fuse keep-out
 -------------
 
 The chip's fuse bank takes the 40 um by 40 um square at the block's north-east
-corner, from x = 952.088 um and y = 174.650 um to the corner of the die. The
+corner, from x = 931.352 um and y = 174.650 um to the corner of the die. The
 block puts no cell, wire, power shape or pin there, and its LEF obstructs no
 layer there. The LEF outline is still the full rectangle, because the kit's
 technology LEF has no overlap layer to describe a notch, so you must let the
 fuse bank overlap the block's outline in your floorplan. The scheduler pins of
-partition 7 end at x = 934.1 um, west of the square, and the ring outputs
+partition 7 end at x = 914.3 um, west of the square, and the ring outputs
 leave the east edge below it.
 
 Clocks
@@ -104,8 +108,8 @@ levels as ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - 1.067 GHz
      - core clock tree of the chip
      - The 1:4 DFI rate, from the same tree as the scheduler's and the
-       PHYs' registers. Insertion delay 490.8 ps to 625.6 ps at SS,
-       383.4 ps to 490.4 ps at TT and 322.3 ps to 413.2 ps at FF.
+       PHYs' registers. Insertion delay 516.2 ps to 652.6 ps at SS,
+       395.7 ps to 509.4 ps at TT and 327.4 ps to 427.7 ps at FF.
    * - ``ring_clk``
      - 250 MHz
      - register ring clock
@@ -217,12 +221,12 @@ Power and bumps
 ---------------
 
 The block takes power from bumps on a 50 um grid over its M9 straps. The
-straps run north to south, 1.6 um wide, with ``VSS`` centred at
-x = 24.2 + 50\ *k* um and ``VDD`` at x = 49.2 + 50\ *k* um. Below them, 1.6 um
-M8 straps run east to west every 10.8 um on each rail. Each bump site is a
+straps run north to south, 2.0 um wide, with ``VSS`` centred at
+x = 24.2 + 50\ *k* um and ``VDD`` at x = 49.2 + 50\ *k* um. Below them, 2.0 um
+M8 straps run east to west every 6.6 um on each rail. Each bump site is a
 16 um pad centred on an M9 strap, every 50 um along it, ``VSS`` from y = 25 um
 and ``VDD`` from y = 50 um, so the two rails form a checkerboard. No pad
-touches the fuse keep-out. That gives 75 ``VDD`` and 79 ``VSS`` sites, and the
+touches the fuse keep-out. That gives 75 ``VDD`` and 75 ``VSS`` sites, and the
 LEF gives each as a bump port of its pin on the Pad layer.
 
 The static IR-drop limit is 3% per rail at 1.25 times the workload's power,
@@ -240,26 +244,25 @@ bumps needs a budget of its own.
      - Limit
      - Run
    * - block grid, from the bumps
-     - 1.96%
-     - 1.75%
+     - 1.48%
+     - 1.30%
      - 2.0%
-     - sign-off run S11 on T32
+     - sign-off run S16 on T34
    * - inside a partition
      - 0.36%
      - 0.35%
      - 0.4%
-     - sign-off run S10 on F5
+     - sign-off run S14 on F7
    * - sum
-     - 2.32%
-     - 2.10%
+     - 1.84%
+     - 1.65%
      - 2.4%
      -
 
-The flow now draws 2.0 um straps, with M8 every 6.6 um, which read 1.34% on
-``VDD`` and 1.16% on ``VSS`` on a copy of T32 with only its grid rebuilt
-(run IR1). The views of this hand-off still carry T32's grid. The sign-off
-runs put the block at 721.7 mW and each partition at 88.1 mW on the
-workload. Both figures and the drops above are estimates, because the
+The sign-off runs put each partition at 88.3 mW on the workload and the block
+at 721.5 mW, which counts every partition at that figure. The top's own cells
+take 15.0 mW of it, with the activity of the testbench's BIST run rather than
+the workload. These figures and the drops above are estimates, because the
 macros' power is the plan's 2.0 mW for each 256x64 RAM and 1.2 mW for each
 64x64 register file rather than a measured figure.
 
@@ -268,9 +271,12 @@ Scan
 
 The block has 132 chains, with ``scan_in`` and ``scan_out`` bits 16\ *p* to
 16\ *p*\ +15 on partition *p* and bits 128 to 131 on the top's own flops.
-Partition chains hold 598 or 599 flops, and the top's chains 786 or 787, with
-three lockup latches where a top chain passes between ``ring_clk`` and ``clk``.
-The TAP's flops are on no chain. To test the block:
+Partition chains hold 570 or 571 flops and run straight from the block's pins
+to the partition's. Each partition holds 116 lockup latches on its chains,
+where a chain passes from one branch of its clock tree to the next. The top's
+chains hold 786 or 787 flops, with two lockup latches where a top chain passes
+between ``ring_clk`` and ``clk``. The TAP's flops are on no chain. To test the
+block:
 
 #. Hold ``trst_n`` low, or leave the TAP in Test-Logic-Reset, so that ``tck``
    needs no pattern.
@@ -307,12 +313,13 @@ the hand-off. To run BIST:
    ports, which stay not ready after BIST, and write the mode tables again.
 
 The result stays readable after that core reset, until ``trst_n`` is asserted
-or the next BIST starts. On an idle block the block testbench measures 10,385
+or the next BIST starts. On an idle block the block testbench measures 10,394
 ``clk`` cycles from the BIST_START update to the ring poll that reads done
-(sign-off run S11, on the RTL), against the limit of 20,000. The same run on
-the final netlists of both levels, with the partition's routed netlist in all
-eight places, passed with the same 10,385 cycles from three random start
-states, and with 10,389 from a start of all ones.
+(sign-off run S16, on the RTL), against the limit of 20,000. A second BIST,
+with a TAP reset while it runs, takes 10,390. The same run on the final
+netlists of both levels, with the partition's routed netlist in all eight
+places, passed with the same counts from one random start state (run H2).
+No other start state was run on these netlists.
 
 Hand-off views
 --------------
@@ -353,12 +360,11 @@ against the RTL.
      - The TAP, its instructions and data registers in IEEE 1687 ICL
 
 The block Liberty was compared with flat timing of both levels' netlists and
-parasitics at SS, TT and FF. The setup and hold of two scheduler inputs, the
-setup of a ring input, the clock-to-output of two DFI outputs and the clock
-insertion delay agree within 5.3 ps (runs record Hand-off of M1's layouts).
-The scheduler inputs' setup arcs are up to 5.3 ps and the DFI outputs'
-clock-to-output up to 1.1 ps on the unsafe side, so keep that much margin on
-those paths.
+parasitics at SS, TT and FF (run H2). The setup and hold of two scheduler
+inputs, the setup of a ring input, the clock-to-output of two DFI outputs and
+the clock insertion delay agree within 8.9 ps. The scheduler inputs' setup arcs
+are up to 8.9 ps and the DFI outputs' clock-to-output up to 3.1 ps on the
+unsafe side, so keep that much margin on those paths.
 
 Estimates
 ---------

@@ -1223,6 +1223,36 @@ runs, which give the deck's.
      - 0 router markers; DRC deck passed
      - 8,053.3
      - release 1.0
+   * - S16
+     - whole sign-off run on T34 with F7 (M3), -j6 on seven cores, figures recorded
+     - not ended at this commit: 20 checks passed (LVS, routing, IR, gatesim, mutants 28 of 30 and 20 of 20 among them); slack (-56.3 ps at SS on 24 partition control inputs) and electrical (1 slew miss) open
+     - -56.3
+     - -945.6
+     - met
+     - 0
+     - not ended
+     - 31,464 cells (top)
+     - release 1.0
+   * - FT33
+     - flat timing on T34 with F7 (M3), every mode at SS and FF
+     - func and capture miss setup at SS by 86.5 ps on 403 endpoints behind the partitions' scheduler and DFI control inputs; hold met in every mode (+2.4 ps at FF); shift met
+     - -86.5
+     - -14,397.7
+     - 2.4 (FF)
+     - not run
+     - not run
+     - not recorded
+     - release 1.0
+   * - H2
+     - make handoff and the gate-level BIST run on M3's final databases (T34 with F7)
+     - 32 views with checksums; block Liberty within 8.9 ps of flat timing on nine arcs per corner; chain definitions and TAP description pass; gate-level BIST passed in 10,394 cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - release 1.0
    * - S11
      - whole sign-off run on T32 (M1), -j4 on six cores
      - SIGNOFF FAIL, 24 passed (DRC, LVS, clocks' items, IR, crossings, mutants among them); clocks fails only on its pending row, record on figures older than T32; slack, electrical and levels open

@@ -16,18 +16,18 @@ darwen_ecc,timed_endpoints,73019
 darwen_ecc,wire_length_um,823650
 ecc_part,bench_lines_per_kcycle,973.8
 ecc_part,bench_read_latency_cycles,5
-ecc_part,bench_rmw_writes_per_kcycle,202.5
-ecc_part,bench_tracker_depth,16
-ecc_part,cell_area_um2,8336.51
-ecc_part,core_area_um2,17081.7
-ecc_part,die_area_um2,18278
+ecc_part,bench_rmw_writes_per_kcycle,101.6
+ecc_part,bench_tracker_depth,8
+ecc_part,cell_area_um2,8053.28
+ecc_part,core_area_um2,16628.2
+ecc_part,die_area_um2,17813.3
 ecc_part,excepted_endpoints,0
 ecc_part,exceptions,8
-ecc_part,hold_slack_ns,0.004386
+ecc_part,hold_slack_ns,0.004215
 ecc_part,period_ns,0.937
-ecc_part,power_mw,88.1185
-ecc_part,rmw_rate_16,202.5
-ecc_part,setup_slack_ns,-0.015029
-ecc_part,synth_cells,44275
-ecc_part,timed_endpoints,84076
-ecc_part,wire_length_um,565829
+ecc_part,power_mw,88.3166
+ecc_part,rmw_rate_16,203.2
+ecc_part,setup_slack_ns,8e-06
+ecc_part,synth_cells,42885
+ecc_part,timed_endpoints,80956
+ecc_part,wire_length_um,553228
