@@ -1,6 +1,7 @@
 # ecc_part clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/clock_strays.tcl
 
 open_stage place {slow fast}
 read_constraints func
@@ -39,6 +40,56 @@ set tree_buffers [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12f]]
 clock_tree_synthesis -root_buf [kit_cell BUFx12f] -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -apply_ndr none -dont_use_dummy_load
+
+# Split the scattered nets of the tree
+# The builder gave the south quarter of the register tree a single level-2
+# net that ran 71 by 72 um from the middle to the collars of both macro
+# columns, and its far leaves were clocked 77 ps after the mean at the slow
+# corner on the global route of run M3. It also left leaves whose flops lie
+# in two or three clumps up to 60 um apart, which held the slowest clock
+# edges. A net of buffers whose loads lie more than 60 um from their centre
+# is cut into groups within 40 um, and a leaf whose flops lie more than
+# 25 um from their centre into groups within 15 um. Each new group gets a
+# copy of the driver on the same input, so no level is added. With 30 um
+# for the leaves, two skid buffer leaves at 28 and 30 um kept 58.9 ps edges
+# at the slow corner on the global route (run G15).
+set clock_split_index 0
+set inner_nets {}
+set leaf_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+        continue
+    }
+    set kinds {}
+    foreach load [net_loads $net] {
+        set inst [[lindex $load 0] getInst]
+        if {[[$inst getMaster] getName] in $tree_buffers} {
+            lappend kinds buffer
+        } elseif {[is_register $inst]} {
+            lappend kinds register
+        } else {
+            lappend kinds other
+        }
+    }
+    if {[llength $kinds] < 2 || "other" in $kinds} {
+        continue
+    }
+    set spread [lindex [load_spread [net_loads $net]] 2]
+    if {"register" ni $kinds && $spread > 60} {
+        lappend inner_nets $net
+    } elseif {"buffer" ni $kinds && $spread > 25} {
+        lappend leaf_nets $net
+    }
+}
+set copies 0
+foreach net $inner_nets {
+    incr copies [split_scattered_net $net 40]
+}
+foreach net $leaf_nets {
+    incr copies [split_scattered_net $net 15]
+}
+step "split [llength $inner_nets] buffer nets and [llength $leaf_nets] leaf nets, $copies drivers added"
 
 # Find the ungated leaves of the register tree
 set leaves {}
@@ -176,8 +227,129 @@ repair_clock_nets
 detailed_placement
 
 # Move stray registers onto leaves
-source $flow_root/flow/clock_strays.tcl
 step "[hang_stray_registers [ord::get_db_block] $tree_buffers] stray registers moved onto leaves"
+
+# Centre the subtrees of the port registers on the mean arrival
+# The builder balances the register tree against the clock gates before the
+# macros are hung and the nets split. In run M3 it left the register tree's
+# port registers 34 ps after the mean at the slow corner and the skid
+# buffers' 24 ps before it. A subtree whose port registers average more
+# than one delay stage off the mean moves by the whole stages that fit in
+# its offset. The global route put the register tree 9 to 14 ps earlier
+# against the mean than this estimate does (runs G14 and G17), and moving
+# it by the nearest number of stages left it 31 ps early there.
+estimate_parasitics -placement
+set ports [port_registers]
+set offsets [port_register_offsets $ports]
+
+# Find the delay chain in front of the register tree
+set regs_net [$block findNet [[[$block findBTerm clk] getNet] getName]_regs]
+set regs_root [[$regs_net getFirstOutput] getInst]
+set chain {}
+set inst $regs_root
+while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getNet] getITermCount] != 2 || [[$driver getInst] getMaster] ne [$regs_root getMaster]} {
+        break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+}
+if {[llength $chain] < 2} {
+    fail "the register tree has no delay chain to measure"
+}
+set chain_span [expr {[pin_arrival [$regs_root findITerm A]] - [pin_arrival [[lindex $chain end] findITerm A]]}]
+set stage_delay [expr {1e12 * $chain_span / [llength $chain]}]
+step [format "delay chain of the register tree: %d stages of %.1f ps at the slow corner" [llength $chain] $stage_delay]
+
+# Group the port registers by the root of their subtree
+set subtree_roots [list $regs_net]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend subtree_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set subtrees {}
+foreach root $subtree_roots {
+    set sum 0.0
+    set count 0
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkbuf_macro_* [$inst getName]]} {
+                continue
+            }
+            if {[[$inst getMaster] getName] in $tree_buffers} {
+                lappend nets [[$inst findITerm Y] getNet]
+                continue
+            }
+            if {[dict exists $offsets [$inst getName]]} {
+                set sum [expr {$sum + [dict get $offsets [$inst getName] slow]}]
+                incr count
+            }
+        }
+    }
+    if {$count} {
+        dict set subtrees [$root getName] [expr {$sum / $count}]
+    }
+}
+
+# Move each subtree by whole stages
+# Only the register tree can move earlier, by taking its flops off the
+# chain further up, and only a gated tree can move later, by delay buffers
+# in front of its gate. The macros stay where they hang.
+set delay_index 0
+dict for {name offset} $subtrees {
+    set stages [expr {int($offset / $stage_delay)}]
+    if {$stages == 0} {
+        continue
+    }
+    set root [$block findNet $name]
+    if {$root eq $regs_net && $stages > 0} {
+        set feed [[[lindex $chain [expr {min($stages, [llength $chain] - 1)} - 1]] findITerm A] getNet]
+        set early [odb::dbInst_create $block [$regs_root getMaster] clkbuf_regs_early]
+        set early_net [odb::dbNet_create $block ${name}_early]
+        $early_net setSigType CLOCK
+        [$early findITerm A] connect $feed
+        [$early findITerm Y] connect $early_net
+        foreach iterm [$regs_net getITerms] {
+            if {![$iterm isOutputSignal] && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect $early_net
+            }
+        }
+        $early setLocation {*}[$regs_root getLocation]
+        $early setPlacementStatus PLACED
+        step [format "register tree %.1f ps late, its flops fed %d stages up the chain" $offset $stages]
+    } elseif {$root ne $regs_net && $stages < 0} {
+        set gate [[$root getFirstOutput] getInst]
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        for {set stage 0} {$stage < -$stages} {incr stage} {
+            set buffer [odb::dbInst_create $block [$regs_root getMaster] clkbuf_gate_delay_$delay_index]
+            set output [odb::dbNet_create $block clknet_gate_delay_$delay_index]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation {*}[$gate getLocation]
+            $buffer setPlacementStatus PLACED
+            set net $output
+            incr delay_index
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        step [format "%s %.1f ps early, %d delay stages before its gate" $name $offset [expr {-$stages}]]
+    } else {
+        step [format "%s %.1f ps off the mean, left as built" $name $offset]
+    }
+}
+detailed_placement
 
 # Put the scan chains in order by clock leaf
 source $flow_root/flow/scan_reorder.tcl
@@ -192,6 +364,7 @@ report_checks -path_delay min -group_path_count 500 -format end -digits 1 > $rep
 report_checks -path_delay max -group_path_count 500 -format end -digits 1 > $reports/clock_setup_before_repair.txt
 set tree_figures [slack_figures]
 step "after the tree: $tree_figures"
+report_port_registers [port_register_offsets $ports] 30
 
 # Repair setup at the slow corner
 step "repairing setup"
@@ -230,6 +403,12 @@ dict set figures hold_with_scan_free_ps $shift_hold
 lassign [clock_pin_slew 60] slew over slew_pin
 dict set figures clock_pin_slew_ps $slew
 dict set figures clock_pins_over_60ps $over
+foreach {corner spread} [report_port_registers [port_register_offsets $ports] 30] {
+    lassign $spread early late outside
+    dict set figures port_register_earliest_${corner}_ps [format %.1f $early]
+    dict set figures port_register_latest_${corner}_ps [format %.1f $late]
+    dict set figures port_registers_over_30ps_$corner $outside
+}
 set areas [area_by_kind]
 dict set figures cell_area_um2 [format %.1f [dict get $areas cells]]
 step "clock pins: worst slew $slew ps at $slew_pin, $over over 60 ps"
