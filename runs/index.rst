@@ -1235,7 +1235,7 @@ runs, which give the deck's.
      - release 1.0
    * - FT33
      - flat timing on T34 with F7 (M3), every mode at SS and FF
-     - func and capture miss setup at SS by 86.5 ps on 403 endpoints behind the partitions' scheduler and DFI control inputs; hold met in every mode (+2.4 ps at FF); shift met
+     - func, capture and bist miss setup at SS by 86.5 ps on 403 endpoints behind the partitions' scheduler and DFI control inputs; hold met in every mode (+2.4 ps at FF); shift met
      - -86.5
      - -14,397.7
      - 2.4 (FF)

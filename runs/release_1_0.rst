@@ -94,10 +94,10 @@ mode       SS (setup, hold)            FF (hold)
 func       -86.5 ps on 403, +13.2 ps   +2.4 ps
 capture    -86.5 ps on 403, +13.2 ps   +2.4 ps
 shift      +654.8 ps, +18.7 ps         +2.4 ps
-bist       not ended at this commit      +2.4 ps
+bist       -86.5 ps on 403, +13.2 ps   +2.4 ps
 =========  ==========================  ==========================
 
-The setup misses at SS are all on paths from the block's scheduler and DFI
+The setup misses at SS in func, capture and bist are all on paths from the block's scheduler and DFI
 inputs into the partitions' first clock gates and registers, led by
 ``dfi5_rddata_valid`` into ``u_part5/u_gearbox/u_first_gate`` (-86.5 ps),
 for the cause that the block's own run finds (record "darwen_ecc on the
@@ -118,7 +118,7 @@ Every row of signoff/pending at release, with its figure:
 - ``darwen_ecc:slack``: setup at SS misses by 56.3 ps in func, capture and bist on 24 endpoints (0.95 ns in all), the eight sch*_req_valid, dfi*_cmd_ready and dfi*_rddata_valid inputs into the partitions (T34 on F7, sign-off run S16); the partition meets these inputs with no margin after its swap stage, while at the top the path also crosses the top's input buffer (about 27 ps) and the two clock paths share only the trunk's root, so the 5% derates act on about 500 ps of each; the partition's budget for its scheduler and DFI inputs leaves no room for the top's share; T32 on F5 missed by 47.4 ps (S11)
 - ``darwen_ecc:electrical``: 1 pin over the 320 ps slew limit, wire26541/A at 458.7 ps at SS, 451.3 ps at TT and 448.2 ps at FF (T34, S16): a repair buffer in the north strip at x 271.9 um fed by its twin in the south band through the 170 um channel between u_part1 and u_part2 with no repeater between; T32 had 1 pin at 358 ps at SS (S11)
 - ``darwen_ecc:levels``: the partition's whole run on the GDS that the top uses (S14 on F7) ended in SIGNOFF OPEN on its clocks check, so the top cannot pass levels until the partition signs off (S16)
-- ``flat_timing``: flat timing on M1's layouts (T32 with F5, run FT32) misses setup by 77.9 ps (TNS -13.1 ns, 516 endpoints) at SS in func, capture and bist, on dfi_cmd_ready into each partition's encoded-line clock gate and on scheduler inputs into the eastern partitions' skid registers, whose input delay counted from a u_part0 register; with the budgets counted from the top's own registers as in the top's run (commit cb8729a), func at SS on the same layouts misses setup by 67.1 ps on 418 endpoints and hold by 7.5 ps (run FT32b, one session); hold misses by 10.0 ps at FF on 20 endpoints and by 6.4 ps at SS on 1, all dfi*_rddata_valid inputs into line_valid and expect_second_q; shift is met; FT31 on T31 with F3 missed setup by 68.4 ps and met hold
+- ``flat_timing``: flat timing on the release's layouts (T34 with F7, run FT33) misses setup at SS by 86.5 ps in func, capture and bist (TNS -14.4 ns, 403 endpoints), all on paths from the block's scheduler and DFI inputs into the partitions' first clock gates and registers, led by dfi5_rddata_valid into u_part5's gearbox clock gate; the partition meets those inputs with no margin and the top's input buffer and the derates on the unshared clock paths take the rest (the cause of darwen_ecc:slack); register paths from the top into the partitions keep 11.5 ps; hold is met in every mode at SS and FF (+2.4 ps at FF, where FT32 on M1's layouts missed by 10.0 ps), and shift is met; FT32 missed setup by 77.9 ps
 
 Hand-off
 --------
