@@ -1225,7 +1225,7 @@ runs, which give the deck's.
      - release 1.0
    * - S16
      - whole sign-off run on T34 with F7 (M3), -j6 on seven cores, figures recorded
-     - not ended at this commit: 20 checks passed (LVS, routing, IR, gatesim, mutants 28 of 30 and 20 of 20 among them); slack (-56.3 ps at SS on 24 partition control inputs) and electrical (1 slew miss) open
+     - not ended at this commit: 19 checks passed (LVS, routing, IR, gatesim, mutants 28 of 30 and 20 of 20 among them); slack (-56.3 ps at SS on 24 partition control inputs) and electrical (1 slew miss) open
      - -56.3
      - -945.6
      - met

@@ -61,7 +61,7 @@ partition's run is open.
    * - S15, partition, ``signoff run --release``
      - SIGNOFF FAIL, 27 passed, failed: clocks
    * - S16, block, ``signoff run``
-     - not ended at this commit: 20 passed, open: slack, electrical
+     - not ended at this commit: 19 passed, open: slack, electrical; DRC, clocks, sdc, exceptions and levels still running
    * - block, ``signoff run --release``
      - not run
 

@@ -77,7 +77,7 @@ since, each with its reason:
 | all four modes closed at SS and FF | | partition: met in every mode (S14); top: shift met, func, capture and bist miss setup at SS by 56.3 ps on the partitions' control inputs, hold met (S16); flat timing over both levels: hold met in every mode at SS and FF (+2.4 ps at FF), shift met, func, capture and bist miss setup at SS by 86.5 ps on 403 endpoints behind the same inputs (FT33) | S14, S16, FT33 | open at the top and flat |
 | static IR drop | 0.4% partition, 2.0% top (the top grid is built for at most 1.8%) | partition 0.36% on VDD and 0.35% on VSS on F7; top 1.48% on VDD and 1.30% on VSS with the 2.0 um M8 and M9 grid on T34 | S14; S16 | met |
 | DRC and LVS | | partition: DRC passed (36 of 180 windows, 19,964 markers in 13 stock rules not judged), LVS passed every item on F7; top: LVS passed every item and routing found no marker on T34; DRC had not ended when this was written | S14; S16 | met on the partition; top DRC open |
-| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 26 checks passed, clocks open (S14), and SIGNOFF FAIL under --release on clocks alone (S15); top: S16 had passed 20 checks and had slack and electrical open when this was written, with DRC, clocks, sdc and exceptions still running | S14, S15, S16 | open |
+| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 26 checks passed, clocks open (S14), and SIGNOFF FAIL under --release on clocks alone (S15); top: S16 had passed 19 checks (LVS, routing, IR, gatesim, mutants among them) and had slack and electrical open at landing, with DRC, clocks, sdc, exceptions and levels still running | S14, S15, S16 | open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
