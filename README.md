@@ -34,8 +34,8 @@ gives every verdict, and signoff/pending every open item with its figure
 and cause. `signoff` is the sign-off command that the project needs, and
 only SIGNOFF PASS from it counts as signed off.
 
-The next change, held out of the release, is the partition's clock stage of
-c6398dd (run M4), which on M3's placement brings the port registers within
+The partition's clock stage of c6398dd is held out of the release and
+applied after it. Run M4 routes it, and on M3's placement it brings the port registers within
 -29.7 and +16.2 ps of the mean and the worst clock pin to 39.7 ps at global
 route (G19). The block's setup misses need the partition's budget for its
 scheduler and DFI control inputs to leave room for the top's input buffer
