@@ -24,7 +24,7 @@
   "bench": {"top": "ecc_part_tb", "files": ["tb/ecc_part_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 30,
             "plusargs": ["+test=workload", "+test=throughput", "+test=errors", "+test=mode", "+test=backpressure",
                          "+test=resets", "+test=hazards", "+test=bist", "+test=convert_stall", "+test=poison_alias",
-                         "+test=convert_reset_rmw"]},
+                         "+test=convert_reset_rmw", "+test=poison_error"]},
   "spec": "doc/interface.rst",
   "model": "model/darwen_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],

@@ -9,7 +9,7 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 macro_models = sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv $(BENCH_DIR)/cells/clock_gate_cell.sv
 bench_flags = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -j $(JOBS)
 
-PART_TESTS = workload throughput errors mode backpressure resets hazards bist convert_stall poison_alias convert_reset_rmw
+PART_TESTS = workload throughput errors mode backpressure resets hazards bist convert_stall poison_alias convert_reset_rmw poison_error
 TOP_TESTS = bist bist_traffic ring errlog resets tap traffic errors convert_reset
 
 .PHONY: depth-runs part-runs top-runs x-check clean-bench

@@ -66,6 +66,8 @@ model-counterexamples:
 model-selftest:
 	@echo "model: reference model self-test"
 	@python3 model/selftest.py
+	@echo "model: device errors that make poison correctable"
+	@python3 model/poison_distance.py
 	@echo "model: checking that tests/cases holds the current vectors"
 	@mkdir -p $(MODEL_BUILD)/vectors
 	@python3 model/gen_vectors.py --out $(MODEL_BUILD)/vectors

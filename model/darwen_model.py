@@ -5,7 +5,7 @@ from collections import deque
 # Field constants
 FULL_POLY = (1 << 64) | 0x1B
 SECTOR_POLY = 0x11D
-E64 = 0xA5A5_A5A5_A5A5_A5A5
+E64 = 0x70EB_9A0A_9626_3AE6
 E8 = 0xA5
 
 # Coset constant of the sector code, the first 128 bits of the fraction of pi.

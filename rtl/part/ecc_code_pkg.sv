@@ -7,7 +7,7 @@ package ecc_code_pkg;
   localparam logic [7:0] SECTOR_POLY = 8'h1D;
 
   // Poison patterns
-  localparam logic [63:0] E64 = 64'hA5A5_A5A5_A5A5_A5A5;
+  localparam logic [63:0] E64 = 64'h70EB_9A0A_9626_3AE6;
   localparam logic [7:0] E8 = 8'hA5;
 
   // Sector code coset, the first 128 bits of the fraction of pi, byte 4s + c on check byte c of sector s
