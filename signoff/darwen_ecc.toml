@@ -7,164 +7,90 @@ synth = "build/darwen_ecc/synth/darwen_ecc.v"
 odb = "build/darwen_ecc/final.odb"
 gds = "build/darwen_ecc/final.gds"
 
-# Bumps of the top grid: a 16 um pad every 50 um on each rail's M9 straps,
-# each given as five points along the strap under the pad. The power stage
-# writes them to build/darwen_ecc/power_sources.toml, from which they are
-# copied here, and the final stage checks them against the built straps.
+# Bumps of the top grid: 16 um pads on one 50 um lattice, VDD and VSS
+# alternating, each given as five points along its own rail's M9 strap under
+# the pad. The power stage writes them to build/darwen_ecc/power_sources.toml,
+# from which they are copied here, and the final stage checks them against
+# the built straps.
 [power]
 sources.VDD = [
-    ["M9", 49.20, 42.00], ["M9", 49.20, 46.00], ["M9", 49.20, 50.00], ["M9", 49.20, 54.00], ["M9", 49.20, 58.00],
-    ["M9", 49.20, 92.00], ["M9", 49.20, 96.00], ["M9", 49.20, 100.00], ["M9", 49.20, 104.00], ["M9", 49.20, 108.00],
-    ["M9", 49.20, 142.00], ["M9", 49.20, 146.00], ["M9", 49.20, 150.00], ["M9", 49.20, 154.00], ["M9", 49.20, 158.00],
-    ["M9", 49.20, 192.00], ["M9", 49.20, 196.00], ["M9", 49.20, 200.00], ["M9", 49.20, 204.00], ["M9", 49.20, 208.00],
-    ["M9", 99.20, 42.00], ["M9", 99.20, 46.00], ["M9", 99.20, 50.00], ["M9", 99.20, 54.00], ["M9", 99.20, 58.00],
-    ["M9", 99.20, 92.00], ["M9", 99.20, 96.00], ["M9", 99.20, 100.00], ["M9", 99.20, 104.00], ["M9", 99.20, 108.00],
-    ["M9", 99.20, 142.00], ["M9", 99.20, 146.00], ["M9", 99.20, 150.00], ["M9", 99.20, 154.00], ["M9", 99.20, 158.00],
-    ["M9", 99.20, 192.00], ["M9", 99.20, 196.00], ["M9", 99.20, 200.00], ["M9", 99.20, 204.00], ["M9", 99.20, 208.00],
-    ["M9", 149.20, 42.00], ["M9", 149.20, 46.00], ["M9", 149.20, 50.00], ["M9", 149.20, 54.00], ["M9", 149.20, 58.00],
-    ["M9", 149.20, 92.00], ["M9", 149.20, 96.00], ["M9", 149.20, 100.00], ["M9", 149.20, 104.00], ["M9", 149.20, 108.00],
-    ["M9", 149.20, 142.00], ["M9", 149.20, 146.00], ["M9", 149.20, 150.00], ["M9", 149.20, 154.00], ["M9", 149.20, 158.00],
-    ["M9", 149.20, 192.00], ["M9", 149.20, 196.00], ["M9", 149.20, 200.00], ["M9", 149.20, 204.00], ["M9", 149.20, 208.00],
-    ["M9", 199.20, 42.00], ["M9", 199.20, 46.00], ["M9", 199.20, 50.00], ["M9", 199.20, 54.00], ["M9", 199.20, 58.00],
-    ["M9", 199.20, 92.00], ["M9", 199.20, 96.00], ["M9", 199.20, 100.00], ["M9", 199.20, 104.00], ["M9", 199.20, 108.00],
-    ["M9", 199.20, 142.00], ["M9", 199.20, 146.00], ["M9", 199.20, 150.00], ["M9", 199.20, 154.00], ["M9", 199.20, 158.00],
-    ["M9", 199.20, 192.00], ["M9", 199.20, 196.00], ["M9", 199.20, 200.00], ["M9", 199.20, 204.00], ["M9", 199.20, 208.00],
-    ["M9", 249.20, 42.00], ["M9", 249.20, 46.00], ["M9", 249.20, 50.00], ["M9", 249.20, 54.00], ["M9", 249.20, 58.00],
-    ["M9", 249.20, 92.00], ["M9", 249.20, 96.00], ["M9", 249.20, 100.00], ["M9", 249.20, 104.00], ["M9", 249.20, 108.00],
-    ["M9", 249.20, 142.00], ["M9", 249.20, 146.00], ["M9", 249.20, 150.00], ["M9", 249.20, 154.00], ["M9", 249.20, 158.00],
-    ["M9", 249.20, 192.00], ["M9", 249.20, 196.00], ["M9", 249.20, 200.00], ["M9", 249.20, 204.00], ["M9", 249.20, 208.00],
-    ["M9", 299.20, 42.00], ["M9", 299.20, 46.00], ["M9", 299.20, 50.00], ["M9", 299.20, 54.00], ["M9", 299.20, 58.00],
-    ["M9", 299.20, 92.00], ["M9", 299.20, 96.00], ["M9", 299.20, 100.00], ["M9", 299.20, 104.00], ["M9", 299.20, 108.00],
-    ["M9", 299.20, 142.00], ["M9", 299.20, 146.00], ["M9", 299.20, 150.00], ["M9", 299.20, 154.00], ["M9", 299.20, 158.00],
-    ["M9", 299.20, 192.00], ["M9", 299.20, 196.00], ["M9", 299.20, 200.00], ["M9", 299.20, 204.00], ["M9", 299.20, 208.00],
-    ["M9", 349.20, 42.00], ["M9", 349.20, 46.00], ["M9", 349.20, 50.00], ["M9", 349.20, 54.00], ["M9", 349.20, 58.00],
-    ["M9", 349.20, 92.00], ["M9", 349.20, 96.00], ["M9", 349.20, 100.00], ["M9", 349.20, 104.00], ["M9", 349.20, 108.00],
-    ["M9", 349.20, 142.00], ["M9", 349.20, 146.00], ["M9", 349.20, 150.00], ["M9", 349.20, 154.00], ["M9", 349.20, 158.00],
-    ["M9", 349.20, 192.00], ["M9", 349.20, 196.00], ["M9", 349.20, 200.00], ["M9", 349.20, 204.00], ["M9", 349.20, 208.00],
-    ["M9", 399.20, 42.00], ["M9", 399.20, 46.00], ["M9", 399.20, 50.00], ["M9", 399.20, 54.00], ["M9", 399.20, 58.00],
-    ["M9", 399.20, 92.00], ["M9", 399.20, 96.00], ["M9", 399.20, 100.00], ["M9", 399.20, 104.00], ["M9", 399.20, 108.00],
-    ["M9", 399.20, 142.00], ["M9", 399.20, 146.00], ["M9", 399.20, 150.00], ["M9", 399.20, 154.00], ["M9", 399.20, 158.00],
-    ["M9", 399.20, 192.00], ["M9", 399.20, 196.00], ["M9", 399.20, 200.00], ["M9", 399.20, 204.00], ["M9", 399.20, 208.00],
-    ["M9", 449.20, 42.00], ["M9", 449.20, 46.00], ["M9", 449.20, 50.00], ["M9", 449.20, 54.00], ["M9", 449.20, 58.00],
-    ["M9", 449.20, 92.00], ["M9", 449.20, 96.00], ["M9", 449.20, 100.00], ["M9", 449.20, 104.00], ["M9", 449.20, 108.00],
-    ["M9", 449.20, 142.00], ["M9", 449.20, 146.00], ["M9", 449.20, 150.00], ["M9", 449.20, 154.00], ["M9", 449.20, 158.00],
-    ["M9", 449.20, 192.00], ["M9", 449.20, 196.00], ["M9", 449.20, 200.00], ["M9", 449.20, 204.00], ["M9", 449.20, 208.00],
-    ["M9", 499.20, 42.00], ["M9", 499.20, 46.00], ["M9", 499.20, 50.00], ["M9", 499.20, 54.00], ["M9", 499.20, 58.00],
-    ["M9", 499.20, 92.00], ["M9", 499.20, 96.00], ["M9", 499.20, 100.00], ["M9", 499.20, 104.00], ["M9", 499.20, 108.00],
-    ["M9", 499.20, 142.00], ["M9", 499.20, 146.00], ["M9", 499.20, 150.00], ["M9", 499.20, 154.00], ["M9", 499.20, 158.00],
-    ["M9", 499.20, 192.00], ["M9", 499.20, 196.00], ["M9", 499.20, 200.00], ["M9", 499.20, 204.00], ["M9", 499.20, 208.00],
-    ["M9", 549.20, 42.00], ["M9", 549.20, 46.00], ["M9", 549.20, 50.00], ["M9", 549.20, 54.00], ["M9", 549.20, 58.00],
-    ["M9", 549.20, 92.00], ["M9", 549.20, 96.00], ["M9", 549.20, 100.00], ["M9", 549.20, 104.00], ["M9", 549.20, 108.00],
-    ["M9", 549.20, 142.00], ["M9", 549.20, 146.00], ["M9", 549.20, 150.00], ["M9", 549.20, 154.00], ["M9", 549.20, 158.00],
-    ["M9", 549.20, 192.00], ["M9", 549.20, 196.00], ["M9", 549.20, 200.00], ["M9", 549.20, 204.00], ["M9", 549.20, 208.00],
-    ["M9", 599.20, 42.00], ["M9", 599.20, 46.00], ["M9", 599.20, 50.00], ["M9", 599.20, 54.00], ["M9", 599.20, 58.00],
-    ["M9", 599.20, 92.00], ["M9", 599.20, 96.00], ["M9", 599.20, 100.00], ["M9", 599.20, 104.00], ["M9", 599.20, 108.00],
-    ["M9", 599.20, 142.00], ["M9", 599.20, 146.00], ["M9", 599.20, 150.00], ["M9", 599.20, 154.00], ["M9", 599.20, 158.00],
-    ["M9", 599.20, 192.00], ["M9", 599.20, 196.00], ["M9", 599.20, 200.00], ["M9", 599.20, 204.00], ["M9", 599.20, 208.00],
-    ["M9", 649.20, 42.00], ["M9", 649.20, 46.00], ["M9", 649.20, 50.00], ["M9", 649.20, 54.00], ["M9", 649.20, 58.00],
-    ["M9", 649.20, 92.00], ["M9", 649.20, 96.00], ["M9", 649.20, 100.00], ["M9", 649.20, 104.00], ["M9", 649.20, 108.00],
-    ["M9", 649.20, 142.00], ["M9", 649.20, 146.00], ["M9", 649.20, 150.00], ["M9", 649.20, 154.00], ["M9", 649.20, 158.00],
-    ["M9", 649.20, 192.00], ["M9", 649.20, 196.00], ["M9", 649.20, 200.00], ["M9", 649.20, 204.00], ["M9", 649.20, 208.00],
-    ["M9", 699.20, 42.00], ["M9", 699.20, 46.00], ["M9", 699.20, 50.00], ["M9", 699.20, 54.00], ["M9", 699.20, 58.00],
-    ["M9", 699.20, 92.00], ["M9", 699.20, 96.00], ["M9", 699.20, 100.00], ["M9", 699.20, 104.00], ["M9", 699.20, 108.00],
-    ["M9", 699.20, 142.00], ["M9", 699.20, 146.00], ["M9", 699.20, 150.00], ["M9", 699.20, 154.00], ["M9", 699.20, 158.00],
-    ["M9", 699.20, 192.00], ["M9", 699.20, 196.00], ["M9", 699.20, 200.00], ["M9", 699.20, 204.00], ["M9", 699.20, 208.00],
-    ["M9", 749.20, 42.00], ["M9", 749.20, 46.00], ["M9", 749.20, 50.00], ["M9", 749.20, 54.00], ["M9", 749.20, 58.00],
-    ["M9", 749.20, 92.00], ["M9", 749.20, 96.00], ["M9", 749.20, 100.00], ["M9", 749.20, 104.00], ["M9", 749.20, 108.00],
-    ["M9", 749.20, 142.00], ["M9", 749.20, 146.00], ["M9", 749.20, 150.00], ["M9", 749.20, 154.00], ["M9", 749.20, 158.00],
-    ["M9", 749.20, 192.00], ["M9", 749.20, 196.00], ["M9", 749.20, 200.00], ["M9", 749.20, 204.00], ["M9", 749.20, 208.00],
-    ["M9", 799.20, 42.00], ["M9", 799.20, 46.00], ["M9", 799.20, 50.00], ["M9", 799.20, 54.00], ["M9", 799.20, 58.00],
-    ["M9", 799.20, 92.00], ["M9", 799.20, 96.00], ["M9", 799.20, 100.00], ["M9", 799.20, 104.00], ["M9", 799.20, 108.00],
-    ["M9", 799.20, 142.00], ["M9", 799.20, 146.00], ["M9", 799.20, 150.00], ["M9", 799.20, 154.00], ["M9", 799.20, 158.00],
-    ["M9", 799.20, 192.00], ["M9", 799.20, 196.00], ["M9", 799.20, 200.00], ["M9", 799.20, 204.00], ["M9", 799.20, 208.00],
-    ["M9", 849.20, 42.00], ["M9", 849.20, 46.00], ["M9", 849.20, 50.00], ["M9", 849.20, 54.00], ["M9", 849.20, 58.00],
-    ["M9", 849.20, 92.00], ["M9", 849.20, 96.00], ["M9", 849.20, 100.00], ["M9", 849.20, 104.00], ["M9", 849.20, 108.00],
-    ["M9", 849.20, 142.00], ["M9", 849.20, 146.00], ["M9", 849.20, 150.00], ["M9", 849.20, 154.00], ["M9", 849.20, 158.00],
-    ["M9", 849.20, 192.00], ["M9", 849.20, 196.00], ["M9", 849.20, 200.00], ["M9", 849.20, 204.00], ["M9", 849.20, 208.00],
-    ["M9", 899.20, 42.00], ["M9", 899.20, 46.00], ["M9", 899.20, 50.00], ["M9", 899.20, 54.00], ["M9", 899.20, 58.00],
-    ["M9", 899.20, 92.00], ["M9", 899.20, 96.00], ["M9", 899.20, 100.00], ["M9", 899.20, 104.00], ["M9", 899.20, 108.00],
-    ["M9", 899.20, 142.00], ["M9", 899.20, 146.00], ["M9", 899.20, 150.00], ["M9", 899.20, 154.00], ["M9", 899.20, 158.00],
-    ["M9", 899.20, 192.00], ["M9", 899.20, 196.00], ["M9", 899.20, 200.00], ["M9", 899.20, 204.00], ["M9", 899.20, 208.00],
-    ["M9", 949.20, 42.00], ["M9", 949.20, 46.00], ["M9", 949.20, 50.00], ["M9", 949.20, 54.00], ["M9", 949.20, 58.00],
-    ["M9", 949.20, 92.00], ["M9", 949.20, 96.00], ["M9", 949.20, 100.00], ["M9", 949.20, 104.00], ["M9", 949.20, 108.00],
-    ["M9", 949.20, 142.00], ["M9", 949.20, 146.00], ["M9", 949.20, 150.00], ["M9", 949.20, 154.00], ["M9", 949.20, 158.00],
+    ["M9", 27.20, 24.33], ["M9", 27.20, 28.33], ["M9", 27.20, 32.33], ["M9", 27.20, 36.33], ["M9", 27.20, 40.33],
+    ["M9", 27.20, 124.32], ["M9", 27.20, 128.32], ["M9", 27.20, 132.32], ["M9", 27.20, 136.32], ["M9", 27.20, 140.32],
+    ["M9", 77.20, 74.33], ["M9", 77.20, 78.33], ["M9", 77.20, 82.33], ["M9", 77.20, 86.33], ["M9", 77.20, 90.33],
+    ["M9", 77.20, 174.32], ["M9", 77.20, 178.32], ["M9", 77.20, 182.32], ["M9", 77.20, 186.32], ["M9", 77.20, 190.32],
+    ["M9", 127.20, 24.33], ["M9", 127.20, 28.33], ["M9", 127.20, 32.33], ["M9", 127.20, 36.33], ["M9", 127.20, 40.33],
+    ["M9", 127.20, 124.32], ["M9", 127.20, 128.32], ["M9", 127.20, 132.32], ["M9", 127.20, 136.32], ["M9", 127.20, 140.32],
+    ["M9", 177.20, 74.33], ["M9", 177.20, 78.33], ["M9", 177.20, 82.33], ["M9", 177.20, 86.33], ["M9", 177.20, 90.33],
+    ["M9", 177.20, 174.32], ["M9", 177.20, 178.32], ["M9", 177.20, 182.32], ["M9", 177.20, 186.32], ["M9", 177.20, 190.32],
+    ["M9", 227.20, 24.33], ["M9", 227.20, 28.33], ["M9", 227.20, 32.33], ["M9", 227.20, 36.33], ["M9", 227.20, 40.33],
+    ["M9", 227.20, 124.32], ["M9", 227.20, 128.32], ["M9", 227.20, 132.32], ["M9", 227.20, 136.32], ["M9", 227.20, 140.32],
+    ["M9", 277.20, 74.33], ["M9", 277.20, 78.33], ["M9", 277.20, 82.33], ["M9", 277.20, 86.33], ["M9", 277.20, 90.33],
+    ["M9", 277.20, 174.32], ["M9", 277.20, 178.32], ["M9", 277.20, 182.32], ["M9", 277.20, 186.32], ["M9", 277.20, 190.32],
+    ["M9", 327.20, 24.33], ["M9", 327.20, 28.33], ["M9", 327.20, 32.33], ["M9", 327.20, 36.33], ["M9", 327.20, 40.33],
+    ["M9", 327.20, 124.32], ["M9", 327.20, 128.32], ["M9", 327.20, 132.32], ["M9", 327.20, 136.32], ["M9", 327.20, 140.32],
+    ["M9", 377.20, 74.33], ["M9", 377.20, 78.33], ["M9", 377.20, 82.33], ["M9", 377.20, 86.33], ["M9", 377.20, 90.33],
+    ["M9", 377.20, 174.32], ["M9", 377.20, 178.32], ["M9", 377.20, 182.32], ["M9", 377.20, 186.32], ["M9", 377.20, 190.32],
+    ["M9", 427.20, 24.33], ["M9", 427.20, 28.33], ["M9", 427.20, 32.33], ["M9", 427.20, 36.33], ["M9", 427.20, 40.33],
+    ["M9", 427.20, 124.32], ["M9", 427.20, 128.32], ["M9", 427.20, 132.32], ["M9", 427.20, 136.32], ["M9", 427.20, 140.32],
+    ["M9", 477.20, 74.33], ["M9", 477.20, 78.33], ["M9", 477.20, 82.33], ["M9", 477.20, 86.33], ["M9", 477.20, 90.33],
+    ["M9", 477.20, 174.32], ["M9", 477.20, 178.32], ["M9", 477.20, 182.32], ["M9", 477.20, 186.32], ["M9", 477.20, 190.32],
+    ["M9", 527.20, 24.33], ["M9", 527.20, 28.33], ["M9", 527.20, 32.33], ["M9", 527.20, 36.33], ["M9", 527.20, 40.33],
+    ["M9", 527.20, 124.32], ["M9", 527.20, 128.32], ["M9", 527.20, 132.32], ["M9", 527.20, 136.32], ["M9", 527.20, 140.32],
+    ["M9", 577.20, 74.33], ["M9", 577.20, 78.33], ["M9", 577.20, 82.33], ["M9", 577.20, 86.33], ["M9", 577.20, 90.33],
+    ["M9", 577.20, 174.32], ["M9", 577.20, 178.32], ["M9", 577.20, 182.32], ["M9", 577.20, 186.32], ["M9", 577.20, 190.32],
+    ["M9", 627.20, 24.33], ["M9", 627.20, 28.33], ["M9", 627.20, 32.33], ["M9", 627.20, 36.33], ["M9", 627.20, 40.33],
+    ["M9", 627.20, 124.32], ["M9", 627.20, 128.32], ["M9", 627.20, 132.32], ["M9", 627.20, 136.32], ["M9", 627.20, 140.32],
+    ["M9", 677.20, 74.33], ["M9", 677.20, 78.33], ["M9", 677.20, 82.33], ["M9", 677.20, 86.33], ["M9", 677.20, 90.33],
+    ["M9", 677.20, 174.32], ["M9", 677.20, 178.32], ["M9", 677.20, 182.32], ["M9", 677.20, 186.32], ["M9", 677.20, 190.32],
+    ["M9", 727.20, 24.33], ["M9", 727.20, 28.33], ["M9", 727.20, 32.33], ["M9", 727.20, 36.33], ["M9", 727.20, 40.33],
+    ["M9", 727.20, 124.32], ["M9", 727.20, 128.32], ["M9", 727.20, 132.32], ["M9", 727.20, 136.32], ["M9", 727.20, 140.32],
+    ["M9", 777.20, 74.33], ["M9", 777.20, 78.33], ["M9", 777.20, 82.33], ["M9", 777.20, 86.33], ["M9", 777.20, 90.33],
+    ["M9", 777.20, 174.32], ["M9", 777.20, 178.32], ["M9", 777.20, 182.32], ["M9", 777.20, 186.32], ["M9", 777.20, 190.32],
+    ["M9", 827.20, 24.33], ["M9", 827.20, 28.33], ["M9", 827.20, 32.33], ["M9", 827.20, 36.33], ["M9", 827.20, 40.33],
+    ["M9", 827.20, 124.32], ["M9", 827.20, 128.32], ["M9", 827.20, 132.32], ["M9", 827.20, 136.32], ["M9", 827.20, 140.32],
+    ["M9", 877.20, 74.33], ["M9", 877.20, 78.33], ["M9", 877.20, 82.33], ["M9", 877.20, 86.33], ["M9", 877.20, 90.33],
+    ["M9", 877.20, 174.32], ["M9", 877.20, 178.32], ["M9", 877.20, 182.32], ["M9", 877.20, 186.32], ["M9", 877.20, 190.32],
+    ["M9", 927.20, 24.33], ["M9", 927.20, 28.33], ["M9", 927.20, 32.33], ["M9", 927.20, 36.33], ["M9", 927.20, 40.33],
+    ["M9", 927.20, 124.32], ["M9", 927.20, 128.32], ["M9", 927.20, 132.32], ["M9", 927.20, 136.32], ["M9", 927.20, 140.32],
 ]
 sources.VSS = [
-    ["M9", 24.20, 17.00], ["M9", 24.20, 21.00], ["M9", 24.20, 25.00], ["M9", 24.20, 29.00], ["M9", 24.20, 33.00],
-    ["M9", 24.20, 67.00], ["M9", 24.20, 71.00], ["M9", 24.20, 75.00], ["M9", 24.20, 79.00], ["M9", 24.20, 83.00],
-    ["M9", 24.20, 117.00], ["M9", 24.20, 121.00], ["M9", 24.20, 125.00], ["M9", 24.20, 129.00], ["M9", 24.20, 133.00],
-    ["M9", 24.20, 167.00], ["M9", 24.20, 171.00], ["M9", 24.20, 175.00], ["M9", 24.20, 179.00], ["M9", 24.20, 183.00],
-    ["M9", 74.20, 17.00], ["M9", 74.20, 21.00], ["M9", 74.20, 25.00], ["M9", 74.20, 29.00], ["M9", 74.20, 33.00],
-    ["M9", 74.20, 67.00], ["M9", 74.20, 71.00], ["M9", 74.20, 75.00], ["M9", 74.20, 79.00], ["M9", 74.20, 83.00],
-    ["M9", 74.20, 117.00], ["M9", 74.20, 121.00], ["M9", 74.20, 125.00], ["M9", 74.20, 129.00], ["M9", 74.20, 133.00],
-    ["M9", 74.20, 167.00], ["M9", 74.20, 171.00], ["M9", 74.20, 175.00], ["M9", 74.20, 179.00], ["M9", 74.20, 183.00],
-    ["M9", 124.20, 17.00], ["M9", 124.20, 21.00], ["M9", 124.20, 25.00], ["M9", 124.20, 29.00], ["M9", 124.20, 33.00],
-    ["M9", 124.20, 67.00], ["M9", 124.20, 71.00], ["M9", 124.20, 75.00], ["M9", 124.20, 79.00], ["M9", 124.20, 83.00],
-    ["M9", 124.20, 117.00], ["M9", 124.20, 121.00], ["M9", 124.20, 125.00], ["M9", 124.20, 129.00], ["M9", 124.20, 133.00],
-    ["M9", 124.20, 167.00], ["M9", 124.20, 171.00], ["M9", 124.20, 175.00], ["M9", 124.20, 179.00], ["M9", 124.20, 183.00],
-    ["M9", 174.20, 17.00], ["M9", 174.20, 21.00], ["M9", 174.20, 25.00], ["M9", 174.20, 29.00], ["M9", 174.20, 33.00],
-    ["M9", 174.20, 67.00], ["M9", 174.20, 71.00], ["M9", 174.20, 75.00], ["M9", 174.20, 79.00], ["M9", 174.20, 83.00],
-    ["M9", 174.20, 117.00], ["M9", 174.20, 121.00], ["M9", 174.20, 125.00], ["M9", 174.20, 129.00], ["M9", 174.20, 133.00],
-    ["M9", 174.20, 167.00], ["M9", 174.20, 171.00], ["M9", 174.20, 175.00], ["M9", 174.20, 179.00], ["M9", 174.20, 183.00],
-    ["M9", 224.20, 17.00], ["M9", 224.20, 21.00], ["M9", 224.20, 25.00], ["M9", 224.20, 29.00], ["M9", 224.20, 33.00],
-    ["M9", 224.20, 67.00], ["M9", 224.20, 71.00], ["M9", 224.20, 75.00], ["M9", 224.20, 79.00], ["M9", 224.20, 83.00],
-    ["M9", 224.20, 117.00], ["M9", 224.20, 121.00], ["M9", 224.20, 125.00], ["M9", 224.20, 129.00], ["M9", 224.20, 133.00],
-    ["M9", 224.20, 167.00], ["M9", 224.20, 171.00], ["M9", 224.20, 175.00], ["M9", 224.20, 179.00], ["M9", 224.20, 183.00],
-    ["M9", 274.20, 17.00], ["M9", 274.20, 21.00], ["M9", 274.20, 25.00], ["M9", 274.20, 29.00], ["M9", 274.20, 33.00],
-    ["M9", 274.20, 67.00], ["M9", 274.20, 71.00], ["M9", 274.20, 75.00], ["M9", 274.20, 79.00], ["M9", 274.20, 83.00],
-    ["M9", 274.20, 117.00], ["M9", 274.20, 121.00], ["M9", 274.20, 125.00], ["M9", 274.20, 129.00], ["M9", 274.20, 133.00],
-    ["M9", 274.20, 167.00], ["M9", 274.20, 171.00], ["M9", 274.20, 175.00], ["M9", 274.20, 179.00], ["M9", 274.20, 183.00],
-    ["M9", 324.20, 17.00], ["M9", 324.20, 21.00], ["M9", 324.20, 25.00], ["M9", 324.20, 29.00], ["M9", 324.20, 33.00],
-    ["M9", 324.20, 67.00], ["M9", 324.20, 71.00], ["M9", 324.20, 75.00], ["M9", 324.20, 79.00], ["M9", 324.20, 83.00],
-    ["M9", 324.20, 117.00], ["M9", 324.20, 121.00], ["M9", 324.20, 125.00], ["M9", 324.20, 129.00], ["M9", 324.20, 133.00],
-    ["M9", 324.20, 167.00], ["M9", 324.20, 171.00], ["M9", 324.20, 175.00], ["M9", 324.20, 179.00], ["M9", 324.20, 183.00],
-    ["M9", 374.20, 17.00], ["M9", 374.20, 21.00], ["M9", 374.20, 25.00], ["M9", 374.20, 29.00], ["M9", 374.20, 33.00],
-    ["M9", 374.20, 67.00], ["M9", 374.20, 71.00], ["M9", 374.20, 75.00], ["M9", 374.20, 79.00], ["M9", 374.20, 83.00],
-    ["M9", 374.20, 117.00], ["M9", 374.20, 121.00], ["M9", 374.20, 125.00], ["M9", 374.20, 129.00], ["M9", 374.20, 133.00],
-    ["M9", 374.20, 167.00], ["M9", 374.20, 171.00], ["M9", 374.20, 175.00], ["M9", 374.20, 179.00], ["M9", 374.20, 183.00],
-    ["M9", 424.20, 17.00], ["M9", 424.20, 21.00], ["M9", 424.20, 25.00], ["M9", 424.20, 29.00], ["M9", 424.20, 33.00],
-    ["M9", 424.20, 67.00], ["M9", 424.20, 71.00], ["M9", 424.20, 75.00], ["M9", 424.20, 79.00], ["M9", 424.20, 83.00],
-    ["M9", 424.20, 117.00], ["M9", 424.20, 121.00], ["M9", 424.20, 125.00], ["M9", 424.20, 129.00], ["M9", 424.20, 133.00],
-    ["M9", 424.20, 167.00], ["M9", 424.20, 171.00], ["M9", 424.20, 175.00], ["M9", 424.20, 179.00], ["M9", 424.20, 183.00],
-    ["M9", 474.20, 17.00], ["M9", 474.20, 21.00], ["M9", 474.20, 25.00], ["M9", 474.20, 29.00], ["M9", 474.20, 33.00],
-    ["M9", 474.20, 67.00], ["M9", 474.20, 71.00], ["M9", 474.20, 75.00], ["M9", 474.20, 79.00], ["M9", 474.20, 83.00],
-    ["M9", 474.20, 117.00], ["M9", 474.20, 121.00], ["M9", 474.20, 125.00], ["M9", 474.20, 129.00], ["M9", 474.20, 133.00],
-    ["M9", 474.20, 167.00], ["M9", 474.20, 171.00], ["M9", 474.20, 175.00], ["M9", 474.20, 179.00], ["M9", 474.20, 183.00],
-    ["M9", 524.20, 17.00], ["M9", 524.20, 21.00], ["M9", 524.20, 25.00], ["M9", 524.20, 29.00], ["M9", 524.20, 33.00],
-    ["M9", 524.20, 67.00], ["M9", 524.20, 71.00], ["M9", 524.20, 75.00], ["M9", 524.20, 79.00], ["M9", 524.20, 83.00],
-    ["M9", 524.20, 117.00], ["M9", 524.20, 121.00], ["M9", 524.20, 125.00], ["M9", 524.20, 129.00], ["M9", 524.20, 133.00],
-    ["M9", 524.20, 167.00], ["M9", 524.20, 171.00], ["M9", 524.20, 175.00], ["M9", 524.20, 179.00], ["M9", 524.20, 183.00],
-    ["M9", 574.20, 17.00], ["M9", 574.20, 21.00], ["M9", 574.20, 25.00], ["M9", 574.20, 29.00], ["M9", 574.20, 33.00],
-    ["M9", 574.20, 67.00], ["M9", 574.20, 71.00], ["M9", 574.20, 75.00], ["M9", 574.20, 79.00], ["M9", 574.20, 83.00],
-    ["M9", 574.20, 117.00], ["M9", 574.20, 121.00], ["M9", 574.20, 125.00], ["M9", 574.20, 129.00], ["M9", 574.20, 133.00],
-    ["M9", 574.20, 167.00], ["M9", 574.20, 171.00], ["M9", 574.20, 175.00], ["M9", 574.20, 179.00], ["M9", 574.20, 183.00],
-    ["M9", 624.20, 17.00], ["M9", 624.20, 21.00], ["M9", 624.20, 25.00], ["M9", 624.20, 29.00], ["M9", 624.20, 33.00],
-    ["M9", 624.20, 67.00], ["M9", 624.20, 71.00], ["M9", 624.20, 75.00], ["M9", 624.20, 79.00], ["M9", 624.20, 83.00],
-    ["M9", 624.20, 117.00], ["M9", 624.20, 121.00], ["M9", 624.20, 125.00], ["M9", 624.20, 129.00], ["M9", 624.20, 133.00],
-    ["M9", 624.20, 167.00], ["M9", 624.20, 171.00], ["M9", 624.20, 175.00], ["M9", 624.20, 179.00], ["M9", 624.20, 183.00],
-    ["M9", 674.20, 17.00], ["M9", 674.20, 21.00], ["M9", 674.20, 25.00], ["M9", 674.20, 29.00], ["M9", 674.20, 33.00],
-    ["M9", 674.20, 67.00], ["M9", 674.20, 71.00], ["M9", 674.20, 75.00], ["M9", 674.20, 79.00], ["M9", 674.20, 83.00],
-    ["M9", 674.20, 117.00], ["M9", 674.20, 121.00], ["M9", 674.20, 125.00], ["M9", 674.20, 129.00], ["M9", 674.20, 133.00],
-    ["M9", 674.20, 167.00], ["M9", 674.20, 171.00], ["M9", 674.20, 175.00], ["M9", 674.20, 179.00], ["M9", 674.20, 183.00],
-    ["M9", 724.20, 17.00], ["M9", 724.20, 21.00], ["M9", 724.20, 25.00], ["M9", 724.20, 29.00], ["M9", 724.20, 33.00],
-    ["M9", 724.20, 67.00], ["M9", 724.20, 71.00], ["M9", 724.20, 75.00], ["M9", 724.20, 79.00], ["M9", 724.20, 83.00],
-    ["M9", 724.20, 117.00], ["M9", 724.20, 121.00], ["M9", 724.20, 125.00], ["M9", 724.20, 129.00], ["M9", 724.20, 133.00],
-    ["M9", 724.20, 167.00], ["M9", 724.20, 171.00], ["M9", 724.20, 175.00], ["M9", 724.20, 179.00], ["M9", 724.20, 183.00],
-    ["M9", 774.20, 17.00], ["M9", 774.20, 21.00], ["M9", 774.20, 25.00], ["M9", 774.20, 29.00], ["M9", 774.20, 33.00],
-    ["M9", 774.20, 67.00], ["M9", 774.20, 71.00], ["M9", 774.20, 75.00], ["M9", 774.20, 79.00], ["M9", 774.20, 83.00],
-    ["M9", 774.20, 117.00], ["M9", 774.20, 121.00], ["M9", 774.20, 125.00], ["M9", 774.20, 129.00], ["M9", 774.20, 133.00],
-    ["M9", 774.20, 167.00], ["M9", 774.20, 171.00], ["M9", 774.20, 175.00], ["M9", 774.20, 179.00], ["M9", 774.20, 183.00],
-    ["M9", 824.20, 17.00], ["M9", 824.20, 21.00], ["M9", 824.20, 25.00], ["M9", 824.20, 29.00], ["M9", 824.20, 33.00],
-    ["M9", 824.20, 67.00], ["M9", 824.20, 71.00], ["M9", 824.20, 75.00], ["M9", 824.20, 79.00], ["M9", 824.20, 83.00],
-    ["M9", 824.20, 117.00], ["M9", 824.20, 121.00], ["M9", 824.20, 125.00], ["M9", 824.20, 129.00], ["M9", 824.20, 133.00],
-    ["M9", 824.20, 167.00], ["M9", 824.20, 171.00], ["M9", 824.20, 175.00], ["M9", 824.20, 179.00], ["M9", 824.20, 183.00],
-    ["M9", 874.20, 17.00], ["M9", 874.20, 21.00], ["M9", 874.20, 25.00], ["M9", 874.20, 29.00], ["M9", 874.20, 33.00],
-    ["M9", 874.20, 67.00], ["M9", 874.20, 71.00], ["M9", 874.20, 75.00], ["M9", 874.20, 79.00], ["M9", 874.20, 83.00],
-    ["M9", 874.20, 117.00], ["M9", 874.20, 121.00], ["M9", 874.20, 125.00], ["M9", 874.20, 129.00], ["M9", 874.20, 133.00],
-    ["M9", 874.20, 167.00], ["M9", 874.20, 171.00], ["M9", 874.20, 175.00], ["M9", 874.20, 179.00], ["M9", 874.20, 183.00],
-    ["M9", 924.20, 17.00], ["M9", 924.20, 21.00], ["M9", 924.20, 25.00], ["M9", 924.20, 29.00], ["M9", 924.20, 33.00],
-    ["M9", 924.20, 67.00], ["M9", 924.20, 71.00], ["M9", 924.20, 75.00], ["M9", 924.20, 79.00], ["M9", 924.20, 83.00],
-    ["M9", 924.20, 117.00], ["M9", 924.20, 121.00], ["M9", 924.20, 125.00], ["M9", 924.20, 129.00], ["M9", 924.20, 133.00],
+    ["M9", 24.20, 74.33], ["M9", 24.20, 78.33], ["M9", 24.20, 82.33], ["M9", 24.20, 86.33], ["M9", 24.20, 90.33],
+    ["M9", 24.20, 174.32], ["M9", 24.20, 178.32], ["M9", 24.20, 182.32], ["M9", 24.20, 186.32], ["M9", 24.20, 190.32],
+    ["M9", 74.20, 24.33], ["M9", 74.20, 28.33], ["M9", 74.20, 32.33], ["M9", 74.20, 36.33], ["M9", 74.20, 40.33],
+    ["M9", 74.20, 124.32], ["M9", 74.20, 128.32], ["M9", 74.20, 132.32], ["M9", 74.20, 136.32], ["M9", 74.20, 140.32],
+    ["M9", 124.20, 74.33], ["M9", 124.20, 78.33], ["M9", 124.20, 82.33], ["M9", 124.20, 86.33], ["M9", 124.20, 90.33],
+    ["M9", 124.20, 174.32], ["M9", 124.20, 178.32], ["M9", 124.20, 182.32], ["M9", 124.20, 186.32], ["M9", 124.20, 190.32],
+    ["M9", 174.20, 24.33], ["M9", 174.20, 28.33], ["M9", 174.20, 32.33], ["M9", 174.20, 36.33], ["M9", 174.20, 40.33],
+    ["M9", 174.20, 124.32], ["M9", 174.20, 128.32], ["M9", 174.20, 132.32], ["M9", 174.20, 136.32], ["M9", 174.20, 140.32],
+    ["M9", 224.20, 74.33], ["M9", 224.20, 78.33], ["M9", 224.20, 82.33], ["M9", 224.20, 86.33], ["M9", 224.20, 90.33],
+    ["M9", 224.20, 174.32], ["M9", 224.20, 178.32], ["M9", 224.20, 182.32], ["M9", 224.20, 186.32], ["M9", 224.20, 190.32],
+    ["M9", 274.20, 24.33], ["M9", 274.20, 28.33], ["M9", 274.20, 32.33], ["M9", 274.20, 36.33], ["M9", 274.20, 40.33],
+    ["M9", 274.20, 124.32], ["M9", 274.20, 128.32], ["M9", 274.20, 132.32], ["M9", 274.20, 136.32], ["M9", 274.20, 140.32],
+    ["M9", 324.20, 74.33], ["M9", 324.20, 78.33], ["M9", 324.20, 82.33], ["M9", 324.20, 86.33], ["M9", 324.20, 90.33],
+    ["M9", 324.20, 174.32], ["M9", 324.20, 178.32], ["M9", 324.20, 182.32], ["M9", 324.20, 186.32], ["M9", 324.20, 190.32],
+    ["M9", 374.20, 24.33], ["M9", 374.20, 28.33], ["M9", 374.20, 32.33], ["M9", 374.20, 36.33], ["M9", 374.20, 40.33],
+    ["M9", 374.20, 124.32], ["M9", 374.20, 128.32], ["M9", 374.20, 132.32], ["M9", 374.20, 136.32], ["M9", 374.20, 140.32],
+    ["M9", 424.20, 74.33], ["M9", 424.20, 78.33], ["M9", 424.20, 82.33], ["M9", 424.20, 86.33], ["M9", 424.20, 90.33],
+    ["M9", 424.20, 174.32], ["M9", 424.20, 178.32], ["M9", 424.20, 182.32], ["M9", 424.20, 186.32], ["M9", 424.20, 190.32],
+    ["M9", 474.20, 24.33], ["M9", 474.20, 28.33], ["M9", 474.20, 32.33], ["M9", 474.20, 36.33], ["M9", 474.20, 40.33],
+    ["M9", 474.20, 124.32], ["M9", 474.20, 128.32], ["M9", 474.20, 132.32], ["M9", 474.20, 136.32], ["M9", 474.20, 140.32],
+    ["M9", 524.20, 74.33], ["M9", 524.20, 78.33], ["M9", 524.20, 82.33], ["M9", 524.20, 86.33], ["M9", 524.20, 90.33],
+    ["M9", 524.20, 174.32], ["M9", 524.20, 178.32], ["M9", 524.20, 182.32], ["M9", 524.20, 186.32], ["M9", 524.20, 190.32],
+    ["M9", 574.20, 24.33], ["M9", 574.20, 28.33], ["M9", 574.20, 32.33], ["M9", 574.20, 36.33], ["M9", 574.20, 40.33],
+    ["M9", 574.20, 124.32], ["M9", 574.20, 128.32], ["M9", 574.20, 132.32], ["M9", 574.20, 136.32], ["M9", 574.20, 140.32],
+    ["M9", 624.20, 74.33], ["M9", 624.20, 78.33], ["M9", 624.20, 82.33], ["M9", 624.20, 86.33], ["M9", 624.20, 90.33],
+    ["M9", 624.20, 174.32], ["M9", 624.20, 178.32], ["M9", 624.20, 182.32], ["M9", 624.20, 186.32], ["M9", 624.20, 190.32],
+    ["M9", 674.20, 24.33], ["M9", 674.20, 28.33], ["M9", 674.20, 32.33], ["M9", 674.20, 36.33], ["M9", 674.20, 40.33],
+    ["M9", 674.20, 124.32], ["M9", 674.20, 128.32], ["M9", 674.20, 132.32], ["M9", 674.20, 136.32], ["M9", 674.20, 140.32],
+    ["M9", 724.20, 74.33], ["M9", 724.20, 78.33], ["M9", 724.20, 82.33], ["M9", 724.20, 86.33], ["M9", 724.20, 90.33],
+    ["M9", 724.20, 174.32], ["M9", 724.20, 178.32], ["M9", 724.20, 182.32], ["M9", 724.20, 186.32], ["M9", 724.20, 190.32],
+    ["M9", 774.20, 24.33], ["M9", 774.20, 28.33], ["M9", 774.20, 32.33], ["M9", 774.20, 36.33], ["M9", 774.20, 40.33],
+    ["M9", 774.20, 124.32], ["M9", 774.20, 128.32], ["M9", 774.20, 132.32], ["M9", 774.20, 136.32], ["M9", 774.20, 140.32],
+    ["M9", 824.20, 74.33], ["M9", 824.20, 78.33], ["M9", 824.20, 82.33], ["M9", 824.20, 86.33], ["M9", 824.20, 90.33],
+    ["M9", 824.20, 174.32], ["M9", 824.20, 178.32], ["M9", 824.20, 182.32], ["M9", 824.20, 186.32], ["M9", 824.20, 190.32],
+    ["M9", 874.20, 24.33], ["M9", 874.20, 28.33], ["M9", 874.20, 32.33], ["M9", 874.20, 36.33], ["M9", 874.20, 40.33],
+    ["M9", 874.20, 124.32], ["M9", 874.20, 128.32], ["M9", 874.20, 132.32], ["M9", 874.20, 136.32], ["M9", 874.20, 140.32],
+    ["M9", 924.20, 74.33], ["M9", 924.20, 78.33], ["M9", 924.20, 82.33], ["M9", 924.20, 86.33], ["M9", 924.20, 90.33],
 ]
 
 # Functional ports in scan shift: half the 10 ns shift period

@@ -33,15 +33,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offse
 # M8 strap beyond them would lengthen the M7 straps into the top's routing.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.6 -offset 2.71
 
-# M9 carries each rail at the 50 um bump pitch. pdngen puts VSS first,
-# centred 24.2 um from the die edge, and VDD half a pitch east of it, so
-# that every bump lands on a strap of its own rail. The final stage reads
-# the bump feed points from the strap centres, which must stay where
-# signoff/darwen_ecc.toml lists them.
+# M9 straps come in VSS and VDD pairs every 12.5 um, 1.0 um apart. Every
+# fourth pair carries a column of the 50 um bump lattice between its two
+# straps, and the pairs between spread the current north and south, since
+# each rail has half of the lattice's bumps. pdngen puts VSS first, centred
+# 24.2 um from the die edge. The final stage reads the bump feed points from
+# the strap centres, which must stay where signoff/darwen_ecc.toml lists them.
 set m9_width 2.0
 set m9_offset [expr {24.2 - $core_margin}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-    -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pair_step - $m9_width}] \
+    -pitch [expr {$bump_pitch / 4}] -offset $m9_offset
 
 # Vias
 # The cut pitches keep the V6 and V8 arrays at the deck's spacing.

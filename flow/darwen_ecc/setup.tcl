@@ -53,6 +53,8 @@ set supply_layers {M8 M9}
 # Power grid
 set bump_pitch 50.0
 set bump_width 16.0
+# A VDD strap sits this far east of its VSS strap: 2.0 um straps, 1.0 um apart
+set m9_pair_step 3.0
 
 # Placement
 # The top's own cells fill about 5% of its area. At a target of 0.55 the
@@ -101,10 +103,12 @@ proc save_stage {name {heatmap ""}} {
 }
 
 # Place the bumps on the M9 straps
-# Each rail's straps take a 16 um pad every 50 um, the rail with the
-# westmost strap starting half a pitch up and the other a whole pitch, so
-# that the pads form a checkerboard. No pad touches the fuse keep-out, and
-# each sits within its strap's length.
+# The pads lie on one 50 um lattice, VDD and VSS alternating along each row
+# and column. Every lattice column sits between a VSS strap and the VDD
+# strap 3 um east of it, so each pad lands on a strap of its own rail. The
+# rows are centred on the straps' length, and no pad touches the fuse
+# keep-out. Each site is returned as its pad centre, the centre of its
+# strap and the strap's ends, in microns.
 proc bump_sites {block} {
     set figures [read_figures $::build_dir/floorplan.txt]
     set keepout_x0 [dict get $figures keepout_x0_um]
@@ -124,17 +128,42 @@ proc bump_sites {block} {
     if {[dict size $straps] != 2} {
         fail "no M9 straps on [expr {[dict exists $straps VDD] ? "VSS" : "VDD"}]"
     }
-    set first_net [expr {[lindex [lsort -real -index 0 [dict get $straps VDD]] 0 0] < [lindex [lsort -real -index 0 [dict get $straps VSS]] 0 0] ? "VDD" : "VSS"}]
+
+    # Pair each lattice column's VSS strap with its VDD strap
+    set vss_straps [lsort -real -index 0 [dict get $straps VSS]]
+    set first_x [lindex $vss_straps 0 0]
+    set columns {}
+    foreach strap $vss_straps {
+        lassign $strap x bottom top
+        set steps [expr {($x - $first_x) / $::bump_pitch}]
+        if {abs($steps - round($steps)) > 0.001} {
+            continue
+        }
+        set partner [lsearch -inline -real -index 0 [dict get $straps VDD] [expr {$x + $::m9_pair_step}]]
+        if {$partner eq ""} {
+            fail "no VDD strap $::m9_pair_step um east of the VSS strap at x $x"
+        }
+        lappend columns [list $x [lindex $partner 0] $bottom $top]
+    }
+
+    # Centre the rows and alternate the rails
     set bumps {}
-    foreach net {VDD VSS} {
-        set phase [expr {$net eq $first_net ? 0.5 : 1.0}]
-        foreach strap [lsort -real -index 0 [dict get $straps $net]] {
-            lassign $strap x bottom top
-            for {set y [expr {$::bump_pitch * $phase}]} {$y <= $top} {set y [expr {$y + $::bump_pitch}]} {
-                if {$y < $bottom || ($x + $::bump_width / 2 > $keepout_x0 && $y + $::bump_width / 2 > $keepout_y0)} {
-                    continue
-                }
-                dict lappend bumps $net [list $x $y $bottom $top]
+    set column_index -1
+    foreach column $columns {
+        incr column_index
+        lassign $column vss_x vdd_x bottom top
+        set pad_x [expr {($vss_x + $vdd_x) / 2}]
+        set rows [expr {int(floor(($top - $bottom - $::bump_width) / $::bump_pitch)) + 1}]
+        set first_y [expr {($bottom + $top) / 2 - ($rows - 1) * $::bump_pitch / 2}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set y [format %.3f [expr {$first_y + $row * $::bump_pitch}]]
+            if {$pad_x + $::bump_width / 2 > $keepout_x0 && $y + $::bump_width / 2 > $keepout_y0} {
+                continue
+            }
+            if {($column_index + $row) % 2 == 0} {
+                dict lappend bumps VDD [list $pad_x $y $vdd_x $bottom $top]
+            } else {
+                dict lappend bumps VSS [list $pad_x $y $vss_x $bottom $top]
             }
         }
     }
@@ -151,7 +180,7 @@ proc write_feed_points {bumps path} {
     foreach net {VDD VSS} {
         puts $out "sources.$net = \["
         foreach bump [dict get $bumps $net] {
-            lassign $bump x y bottom top
+            lassign $bump pad_x y x bottom top
             set points {}
             foreach offset {-8 -4 0 4 8} {
                 set point_y [expr {min(max($y + $offset, $bottom + 0.5), $top - 0.5)}]
