@@ -220,7 +220,9 @@ foreach clock $clocks {
 # The delay goes behind the leaf and ahead of the pin's own driver, so the
 # leaf's root and the top's taps keep their clock, and the partition pin
 # keeps the slew of its driver. The driver's RVT twin alone adds about
-# 6.5 ps at SS, so only a pin more than 9 ps early gets a cell. Every cell
+# 6.5 ps at SS and the smallest delay cell about 16 ps, so only a pin more
+# than 11.5 ps early, halfway between, gets a cell. With the threshold at
+# 9 ps, T34's pins 9 to 11 ps early took cells and ended 8.7 ps apart. Every cell
 # goes in before the first swap below, since a swap leaves its nets marked
 # for an update that stops the insertion (EST-0104).
 set delay_cells {}
@@ -234,7 +236,7 @@ set pin_nets {}
 foreach clock $clocks {
     lassign $clock pin driver
     dict set pin_nets $pin {}
-    if {[dict get $target slow] - [dict get [clock_arrival $pin] slow] < 9.0} {
+    if {[dict get $target slow] - [dict get [clock_arrival $pin] slow] < 11.5} {
         continue
     }
     set driver_name [$driver getName]
