@@ -174,7 +174,7 @@ Poison
 An RMW whose old line is uncorrectable writes poison, so that a later read
 still reports the line as uncorrectable. Poison is added to the checks of the
 merged line when it is encoded, and the data is written as merged. The values
-are E64 = 64'hA5A5_A5A5_A5A5_A5A5 and E8 = 8'hA5.
+are E64 = 64'h70EB_9A0A_9626_3AE6 and E8 = 8'hA5.
 
 .. list-table:: Poison added to the checks
    :header-rows: 1
@@ -185,7 +185,7 @@ are E64 = 64'hA5A5_A5A5_A5A5_A5A5 and E8 = 8'hA5.
      - Added
    * - Full-line
      - The old line is uncorrectable
-     - P ^= E64, Q ^= a^8·E64 = 64'hA5A5_A5A5_A5A5_AB97
+     - P ^= E64, Q ^= a^8·E64 = 64'hEB9A_0A96_263A_E210
    * - Sector
      - A touched sector was uncorrectable and its mask is not all ones
      - check_c ^= b^(16c)·E8, which is 8'hA5, 8'hDD, 8'hAC and 8'hCB for
@@ -195,6 +195,22 @@ Neither pattern matches a correctable syndrome. Full-line poison gives
 S_Q = a^8·S_P, and a^8 differs from a^0 to a^7. Sector poison gives the column
 (1, b^16, b^32, b^48), and since b has order 255, b^16 is none of b^0 to b^15,
 so the column is a multiple of no data column and of no unit column.
+
+One more device error can still move a pattern onto a correctable syndrome,
+and the values are chosen so that no ordinary error does. For full-line
+poison there are exactly 90 such error values, one for each device that
+takes the error and each other device that the syndrome then points at,
+since the code corrects any one device. E64 is the first value of a seeded
+search for which every one of the 90 sets at least 26 bits over all eight
+bytes and all four DQ pins of its device. The weakest sets 27 bits, so no
+single-bit, single-byte, single-pin or few-byte error of one device turns
+poison into a correction. A value that repeats its bytes fails this, because
+a^8 then only shifts it by a byte with a small reduction (64'hA5A5_A5A5_A5A5_A5A5
+is moved onto a device 0 correction by 8'h72 in byte 10). For sector poison,
+every error of one device inside the poisoned sector, 2,621,400 values over
+the ten devices and four sectors, leaves the sector uncorrectable.
+``model/poison_distance.py`` lists the 90 values, decodes each through the
+reference model in both region modes, and tries every sector error.
 
 The decoder also compares the syndrome of the region's code with its poison
 pattern exactly. A full-line syndrome equal to (E64, a^8·E64), or a sector
