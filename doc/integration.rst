@@ -206,6 +206,12 @@ is not all ones is a read-modify-write until software clears it after
 restoring its sector regions (interface chapter, section Resets). Keep ``test_mode`` and ``scan_en`` low in functional
 operation, because ``test_mode`` bypasses the reset synchronizers.
 
+The PHY side of each channel must drop every read that it holds when
+``rst_n`` falls, or return its data within 256 ``clk`` cycles after
+``rst_n`` rises. DFI read data carries no tag, so a partition takes any data
+that arrives while one of its reads is outstanding as that read's. Every
+write whose command was accepted must still be completed.
+
 Register ring
 -------------
 

@@ -203,9 +203,11 @@ safe.
      - Any free slot and any free entry may be taken. Slots and entries are
        scalarsets, so the checker covers every choice.
    * - Read data after a core reset
-     - The sub-channel must drop reads that it holds when the partition enters
-       reset. The partition ignores read data that arrives while no read is
-       outstanding.
+     - The sub-channel must drop every read that it holds when the partition
+       enters reset, or return its data within 256 ``clk`` cycles after
+       ``rst_n`` rises, because read data carries no tag. The partition
+       ignores read data that arrives while no read is outstanding, and the
+       sweep after the reset sends no read.
 
 Counterexamples and testbench cases
 -----------------------------------

@@ -941,7 +941,8 @@ partition *p* and bits 128 to 131 to the top.
 The BIST controller broadcasts one registered operation per cycle (operation,
 address, background and polarity) to every partition, and each partition
 applies it to its ten macros and compares the read data. The March C- runs on
-addresses 0 to 255 for each of the four backgrounds, one operation per cycle:
+addresses 0 to 255 for each of the four backgrounds in the order 2'b00,
+2'b01, 2'b10, 2'b11, one operation per cycle:
 
 #. ascending, write 0
 #. ascending, read 0 then write 1

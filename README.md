@@ -116,7 +116,7 @@ databases there.
 | `make darwen_ecc-place ABSTRACT_SOURCE=build/ecc_part/place.odb` | partition views from its placement, top synthesis, floorplan, grid and placement (without the variable the views come from the routed partition) | about 30 minutes |
 | `make ecc_part-final` | the partition's clock tree, global and detailed routing (at most 30 router iterations), timing ECO (a repaired and rerouted round, then swaps of setup misses to SLVT), final database, netlist, SPEF, GDS and timing of every mode at SS and FF; `ECC_PART_FINAL_SOURCE=route` finishes the routed database without the ECO round | about 4 to 7 hours on four cores (placement 20 minutes, clock tree 22, global route 13, detailed route up to 3 hours, ECO round about an hour, swaps 7 minutes); `ECC_PART_THREADS=8 ECC_PART_CPUS=0-7` gives every stage eight threads when the run has the machine |
 | `make darwen_ecc-final` | the partition's views from its final database, then the top's clock trees, routing, ECO round, final timing, the bump check against the sign-off configuration, and GDS; `FINAL_SOURCE=eco_routed` finishes from the ECO round's routed database when the round misses its own aims, as in release 1.0 | about 2.5 hours on six threads (T34: clock trees 30 minutes, detailed route 48, ECO round 44, final stage 16) |
-| `make signoff` | everything above from a clean checkout, the sign-off command on both levels, and the project's own scripts on the final layouts (floorplan and chain check, SLVT share, channel widths, flat timing, shift simulation of both levels, four-state run); it keeps going after a failure and fails if any step failed | most of a working day; stages whose inputs are unchanged are reused |
+| `make signoff` | everything above from a clean checkout, the sign-off command on both levels, the project's own scripts on the final layouts (floorplan and chain check, SLVT share, channel widths, flat timing, shift simulation of both levels), and the four-state run on the RTL; it keeps going after a failure and fails if any step failed | most of a working day; stages whose inputs are unchanged are reused |
 | `make handoff` | from the final databases of both levels: GDS (the block with its partitions merged), scan-inserted netlists, SPEF at SS, TT and FF, the partition's and the block's LEF and Liberty at each corner (the block's checked against flat timing), SDC by mode, chain definitions in STIL with a summary, and the TAP description in IEEE 1687 ICL checked against the RTL, all in `build/handoff` with checksums | about an hour after `make signoff` |
 | `make gate-level-bist` | the block bench's BIST run (March C- on all 80 macros, launched from the TAP) on the top's routed netlist with the partition's routed netlist in all eight places; `make signoff` runs it | about 40 minutes to build, a minute to run |
 | `make ecc_part-scan-sim`, `make darwen_ecc-scan-sim` | chain definitions and the shift simulation of each level, on the placed database unless `SCAN_DB` names another | about 3 and 30 minutes |
