@@ -6,11 +6,11 @@ package bench_code_pkg;
   typedef logic [511:0] data_t;
   typedef logic [63:0] mask_t;
 
-  localparam logic [63:0] POISON_FULL = 64'hA5A5_A5A5_A5A5_A5A5;
+  localparam logic [63:0] POISON_FULL = 64'h70EB_9A0A_9626_3AE6;
   localparam logic [7:0] POISON_SECTOR = 8'hA5;
 
   // Tabulated poison values, checked against the bench's own field arithmetic
-  localparam logic [63:0] POISON_FULL_Q = 64'hA5A5_A5A5_A5A5_AB97;
+  localparam logic [63:0] POISON_FULL_Q = 64'hEB9A_0A96_263A_E210;
   localparam logic [31:0] POISON_SECTOR_CHECKS = 32'hCBAC_DDA5;
 
   // Coset constant of the sector code. Byte 4s+c goes into check byte c of sector s.

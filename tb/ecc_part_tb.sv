@@ -31,6 +31,15 @@ module ecc_part_tb;
   localparam int ALIAS_REGION = 32;
   localparam int RESTORE_REGION = 33;
 
+  // Regions and error values of the poison error cases. The alias is the weakest one-device error that
+  // moves full-line poison onto a correctable syndrome (device 2 read as device 0).
+  localparam int POISON_REGION = 34;
+  localparam int POISON_SEED = 2027;
+  localparam logic [7:0] POISON_BYTE_ERROR = 8'h72;
+  localparam logic [63:0] POISON_ALIAS = 64'h871A_D02C_2553_C7C0;
+  localparam int POISON_ALIAS_DEVICE = 2;
+  localparam int POISON_ALIAS_TARGET = 0;
+
   // Bound a full-line write's wait from the port to its DFI command. If encodes
   // starve behind decodes, the wait grows with the length of the stream.
   localparam int ENCODE_WAIT_LIMIT = 16;
@@ -99,6 +108,10 @@ module ecc_part_tb;
   int register_edge;
   logic [31:0] register_data;
   bit register_seen;
+  logic [1:0] response_status;
+  logic report_uncorrectable;
+  logic report_mode;
+  logic [6:0] report_position;
   int bist_edges;
   bit reset_seen;
   bit ready_watch;
@@ -220,6 +233,15 @@ module ecc_part_tb;
       register_open <= 1'b0;
       register_seen <= 1'b1;
       register_data <= reg_rsp_rdata;
+    end
+
+    // Keep the last response status and error report
+    if (sch_rsp_valid === 1'b1 && !scramble && !settling)
+      response_status <= sch_rsp_status;
+    if (err_valid === 1'b1 && !scramble && !settling) begin
+      report_uncorrectable <= err_uncorrectable;
+      report_mode <= err_mode;
+      report_position <= err_position;
     end
 
     // Check when the port opens after a reset
@@ -1080,7 +1102,7 @@ module ecc_part_tb;
     data = byte_data(2, 8'h57) | byte_data(5, 8'h0E);
     mask = byte_mask(2) | byte_mask(4) | byte_mask(5) | byte_mask(11);
     line = LineCodes::full_poisoned(data);
-    if (get_symbol(line, 8) !== 64'hA5A5_A5A5_A5A5_ABF2 || get_symbol(line, 9) !== 64'hA5A5_A5A5_A5A5_9339)
+    if (get_symbol(line, 8) !== 64'h70EB_9A0A_9626_34B1 || get_symbol(line, 9) !== 64'hEB9A_0A96_263A_DABE)
       fail($sformatf("full-line poison over bytes 2 and 5 gives checks %h and %h", get_symbol(line, 8), get_symbol(line, 9)));
     expect_rmw(addr, data, mask, 5, line, '0, "mode: sparse line poisoned by an RMW", request);
     expect_decode(addr, 5, STATUS_UNCORRECTABLE, 1'b0, 127, data, 1'b1, "mode: sparse full-line poison read", request);
@@ -2451,6 +2473,117 @@ module ecc_part_tb;
                   "convert_reset_rmw: line 0 read after the repair", request);
   endtask
 
+  // Read a line alone and hold the port's status and its one error report to the case
+  task automatic expect_reported(bit [33:0] addr, int step, logic [1:0] status, logic code, int position,
+                                 data_t data, string label, output BenchRequest request);
+    int reports_before;
+    reports_before = part.reports_seen;
+    expect_decode(addr, step, status, code, position, data, 1'b1, label, request);
+    if (part.reports_seen != reports_before + 1)
+      fail($sformatf("%s: %0d error reports, expected one", label, part.reports_seen - reports_before));
+    else if (response_status !== status || report_uncorrectable !== (status == STATUS_UNCORRECTABLE) ||
+             report_mode !== code || report_position !== 7'(position))
+      fail($sformatf("%s: status %b reported with uncorrectable %b, mode %b, position %0d, the case status %b position %0d",
+                     label, response_status, report_uncorrectable, report_mode, report_position, status, position));
+    else
+      $display("%s: status %b reported with uncorrectable %b, mode %b, position %0d", label, response_status,
+               report_uncorrectable, report_mode, report_position);
+  endtask
+
+  // Break two devices of a full-line line and let a sub-line write poison it
+  task automatic poison_line(bit [33:0] addr, logic [63:0] first_error, logic [63:0] second_error, string label,
+                             output data_t data);
+    data_t update;
+    mask_t mask;
+    BenchRequest request;
+
+    $display("%s: line %h written with a full mask, devices 2 and 6 then corrupted", label, addr);
+    write_and_settle(addr, random_data());
+    part.corrupt(addr, device_error(2, first_error) ^ device_error(6, second_error));
+
+    // Merge bytes 48 to 55 over the uncorrectable line
+    update = random_data();
+    mask = 64'h00FF_0000_0000_0000;
+    data = LineCodes::merge(line_data(part.memory_line(addr)), update, mask);
+    expect_rmw(addr, update, mask, 5, LineCodes::full_poisoned(data), '0, $sformatf("%s: RMW over two bad devices", label),
+               request);
+    if (part.memory_line(addr) !== LineCodes::full_poisoned(data))
+      fail($sformatf("%s: line %h in DRAM is not the merged data with full-line poison", label, addr));
+    expect_reported(addr, 5, STATUS_UNCORRECTABLE, 1'b0, 127, data, $sformatf("%s: poisoned line read", label), request);
+  endtask
+
+  // Add one more device error to poisoned lines, in either region mode at the read
+  task automatic test_poison_error();
+    logic [63:0] device_errors [4];
+    bit [33:0] addr;
+    bit [33:0] alias_addr;
+    data_t data;
+    data_t alias_data;
+    data_t update;
+    mask_t mask;
+    line_t stored;
+    BenchRequest request;
+    string label;
+
+    // Draw the device errors from a fixed seed
+    void'($urandom(POISON_SEED));
+    foreach (device_errors[i])
+      do
+        device_errors[i] = {$urandom(), $urandom()};
+      while (device_errors[i] == '0);
+
+    for (int sector_read = 0; sector_read < 2; sector_read++) begin
+      label = sector_read ? "poison_error sector read" : "poison_error full-line read";
+      addr = line_address(POISON_REGION + sector_read, 0);
+      alias_addr = line_address(POISON_REGION + sector_read, 1);
+      $display("%s: region %0d in full-line mode, device errors %h and %h", label, POISON_REGION + sector_read,
+               device_errors[2 * sector_read], device_errors[2 * sector_read + 1]);
+      reg_expect(10'h201, 32'h0);
+      poison_line(addr, device_errors[2 * sector_read], device_errors[2 * sector_read + 1], label, data);
+      poison_line(alias_addr, device_errors[2 * sector_read], device_errors[2 * sector_read + 1], label, alias_data);
+
+      // Add a byte error to one line and the alias to the other
+      $display("%s: byte 10 of line %h XORed with %h, device %0d of line %h with the alias %h", label, addr,
+               POISON_BYTE_ERROR, POISON_ALIAS_DEVICE, alias_addr, POISON_ALIAS);
+      part.corrupt(addr, byte_error(10, POISON_BYTE_ERROR));
+      data ^= byte_data(10, POISON_BYTE_ERROR);
+      part.corrupt(alias_addr, device_error(POISON_ALIAS_DEVICE, POISON_ALIAS));
+      alias_data = line_data(part.memory_line(alias_addr)) ^ line_data(device_error(POISON_ALIAS_TARGET, POISON_FULL ^ POISON_ALIAS));
+      if (sector_read) begin
+        $display("%s: region %0d set to sector mode, PART_CONVERT clear", label, POISON_REGION + sector_read);
+        set_mode(POISON_REGION + sector_read, 1);
+      end
+
+      // Read both lines
+      expect_reported(addr, 5, STATUS_UNCORRECTABLE, 1'(sector_read), 127, data,
+                      $sformatf("%s: poisoned line with a byte error", label), request);
+      if (sector_read && request.decoded.sector_bad !== 4'hF)
+        fail($sformatf("%s: the bench model gives bad sectors %b, the case all four", label, request.decoded.sector_bad));
+      expect_reported(alias_addr, sector_read ? 4 : 3, STATUS_CORRECTED, 1'b0, POISON_ALIAS_TARGET, alias_data,
+                      $sformatf("%s: poisoned line with the alias", label), request);
+
+      // Merge byte 40 over the line with the byte error
+      update = random_data();
+      mask = byte_mask(40);
+      data = LineCodes::merge(data, update, mask);
+      if (sector_read) begin
+        expect_rmw(addr, update, mask, 5, LineCodes::sector_poisoned(data, 4'b0100), sector_beat_mask(4'b0100),
+                   $sformatf("%s: RMW of sector 2", label), request);
+        stored = part.memory_line(addr);
+        if (sector_syndrome(stored, 2) !== sector_poison_syndrome())
+          fail($sformatf("%s: sector 2 of line %h has syndrome %h in DRAM, not sector poison", label, addr,
+                         sector_syndrome(stored, 2)));
+      end else begin
+        expect_rmw(addr, update, mask, 5, LineCodes::full_poisoned(data), '0, $sformatf("%s: RMW of byte 40", label),
+                   request);
+        if (part.memory_line(addr) !== LineCodes::full_poisoned(data))
+          fail($sformatf("%s: line %h in DRAM is not the merged data with full-line poison", label, addr));
+      end
+      expect_reported(addr, 5, STATUS_UNCORRECTABLE, 1'(sector_read), 127, data,
+                      $sformatf("%s: line read after the RMW", label), request);
+    end
+  endtask
+
   initial begin
     cycle = 0;
     bench_errors = 0;
@@ -2459,6 +2592,10 @@ module ecc_part_tb;
     register_open = 0;
     register_seen = 0;
     register_data = '0;
+    response_status = '0;
+    report_uncorrectable = 1'b0;
+    report_mode = 1'b0;
+    report_position = '0;
     bist_edges = 0;
     reset_seen = 0;
     ready_watch = 0;
@@ -2504,6 +2641,7 @@ module ecc_part_tb;
       "convert_stall": test_convert_stall();
       "poison_alias": test_poison_alias();
       "convert_reset_rmw": test_convert_reset_rmw();
+      "poison_error": test_poison_error();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
