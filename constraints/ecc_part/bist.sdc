@@ -30,11 +30,6 @@ set outside [at_mean_arrival clk]
 set scheduler_inputs [get_ports {sch_req_valid sch_req_write sch_req_addr* sch_req_tag* sch_req_wdata* sch_req_wmask*}]
 set scheduler_outputs [get_ports {sch_req_ready sch_rsp_valid sch_rsp_tag* sch_rsp_rdata* sch_rsp_status*}]
 set_input_delay {*}$outside -max 375 $scheduler_inputs
-# The request valid reaches clock-gate enables, and at the top it also
-# crosses the top's input buffer and early derate on about 500 ps of clock
-# path that the two levels do not share (56 ps in sign-off run S16), so the
-# partition keeps 70 ps of the block's budget for the top.
-set_input_delay {*}$outside -max 445 [get_ports sch_req_valid]
 set_input_delay {*}$outside -min 0 $scheduler_inputs
 set_output_delay {*}$outside -max 375 $scheduler_outputs
 set_output_delay {*}$outside -min 0 $scheduler_outputs
@@ -43,8 +38,6 @@ set_output_delay {*}$outside -min 0 $scheduler_outputs
 set dfi_inputs [get_ports {dfi_cmd_ready dfi_rddata*}]
 set dfi_outputs [get_ports {dfi_cmd_valid dfi_cmd_write dfi_cmd_addr* dfi_wrdata*}]
 set_input_delay {*}$outside -max 420 $dfi_inputs
-# The same share of the top's budget as for sch_req_valid
-set_input_delay {*}$outside -max 490 [get_ports {dfi_cmd_ready dfi_rddata_valid}]
 set_input_delay {*}$outside -min 0 $dfi_inputs
 set_output_delay {*}$outside -max 420 $dfi_outputs
 set_output_delay {*}$outside -min 0 $dfi_outputs
