@@ -923,6 +923,56 @@ runs, which give the deck's.
      - not run
      - 7,972.3
      - ecc_part port skew
+   * - P20
+     - ecc_part, new poison value, control inputs with 70 ps more input delay (565a367), run M5 on eight threads
+     - placement
+     - -4.0
+     - -29.1
+     - 15.2 (estimate)
+     - 0
+     - not run
+     - 7,253.1
+     - ecc_part_control_inputs.rst
+   * - C22
+     - P20
+     - clock tree and repair
+     - -55.1
+     - -684.3
+     - 4.9 (FF)
+     - not run
+     - not run
+     - 7,813.9
+     - same record
+   * - G20
+     - C22
+     - global route and repair
+     - -66.9
+     - -1,175.5
+     - -13.9 (FF)
+     - 0
+     - not run
+     - 7,967.8
+     - same record
+   * - R10
+     - G20
+     - detailed route, extracted
+     - -82.2
+     - -3,998.0
+     - -16.3 (FF)
+     - 0
+     - 0
+     - 7,967.8
+     - same record
+   * - E15
+     - R10
+     - ECO round rerouted, then 171 SLVT swaps; stopped on hold after the swaps
+     - -57.5 (from -81.2)
+     - -220.7
+     - -4.8 (FF, from 1.1)
+     - 0
+     - 0
+     - not recorded
+     - same record
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
