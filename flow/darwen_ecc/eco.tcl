@@ -259,7 +259,10 @@ foreach clock $clocks {
 
 # Time every delay cell with either flavour of driver
 # The one nearest the latest pin is kept, with the SS error weighted twice
-# the FF error.
+# the FF error. A pin moved past the latest one widens the spread by all of
+# its lateness, so lateness counts double. With both errors counted alike,
+# T35 moved two pins from about 3 ps early to 3.6 ps late and ended 5.8 ps
+# apart, where keeping them would have left 4.5 ps.
 proc balance_error {pin target nets} {
     foreach net $nets {
         est::estimate_parasitic_net [get_nets $net]
@@ -267,7 +270,8 @@ proc balance_error {pin target nets} {
     set arrival [clock_arrival $pin]
     set slow [expr {[dict get $target slow] - [dict get $arrival slow]}]
     set fast [expr {[dict get $target fast] - [dict get $arrival fast]}]
-    return [list [expr {abs($slow) + 0.5 * abs($fast)}] $slow $fast]
+    set cost [expr {($slow < 0 ? -2.0 * $slow : $slow) + 0.5 * ($fast < 0 ? -2.0 * $fast : $fast)}]
+    return [list $cost $slow $fast]
 }
 foreach clock $clocks {
     lassign $clock pin driver
