@@ -13,7 +13,8 @@ plan defines them and searched sparse lines for cases that the plan's bounds
 had missed. V1 to V4, in the second table, came from a fourth review of those
 changes (the converting-region register, decoding in the other code, exact
 poison recognition and the whole-line RMW of a converting region), which
-found four faults by working cases through the interface and the plan.
+found four faults by working cases through the interface and the plan. V5
+came later, from a case that added one error to a poisoned line.
 
 A testbench run is named by its bench and its ``+test`` argument, so
 "partition bench, run mode" is ``ecc_part_tb +test=mode`` and "block bench,
@@ -507,3 +508,20 @@ column says what is missing.
        Each line must read clean with its new bytes. Before the fix the
        zero-mask writes sent no read and every line read back uncorrectable.
        Model self-test, group V4.
+   * - V5
+     - A full-line line poisoned by an RMW over two bad devices took one more
+       byte error (8'h72 on scheduler byte 10, device 5) and read back as
+       corrected at device 0, with nine wrong bytes and no uncorrectable
+       report, in both region modes. A later RMW then wrote it clean. E64 was
+       64'hA5A5_A5A5_A5A5_A5A5, so a^8·E64 differed from E64 by 12 bits and
+       the poison syndrome lay one sparse error away from device 0's.
+     - serious
+     - E64 is 64'h70EB_9A0A_9626_3AE6, the first value of a seeded search
+       whose 90 one-device aliases each set at least 26 bits over all eight
+       bytes and four pins of their device (plan, section Poison). No error of
+       one device inside a sector-poisoned sector makes it correctable. The
+       cross-code searches stay at zero.
+     - Partition bench, run poison_error: the sequence in both region modes,
+       plus the weakest alias of the new value, which must read as corrected.
+       On the old value the run fails at the read after the byte error.
+       ``model/poison_distance.py`` in the model self-test.

@@ -226,14 +226,16 @@ response inside the block for as long as the ring stays full.
 Power and bumps
 ---------------
 
-The block takes power from bumps on a 50 um grid over its M9 straps. The
-straps run north to south, 2.0 um wide, with ``VSS`` centred at
-x = 24.2 + 50\ *k* um and ``VDD`` at x = 49.2 + 50\ *k* um. Below them, 2.0 um
+The block takes power from bumps on one 50 um grid over its M9 straps. The
+straps run north to south, 2.0 um wide, in pairs every 12.5 um, ``VSS`` centred
+at x = 24.2 + 12.5\ *k* um and ``VDD`` 3.0 um east of it. Below them, 2.0 um
 M8 straps run east to west every 6.6 um on each rail. Each bump site is a
-16 um pad centred on an M9 strap, every 50 um along it, ``VSS`` from y = 25 um
-and ``VDD`` from y = 50 um, so the two rails form a checkerboard. No pad
-touches the fuse keep-out. That gives 75 ``VDD`` and 75 ``VSS`` sites, and the
-LEF gives each as a bump port of its pin on the Pad layer.
+16 um pad centred between the two straps of every fourth pair, at
+x = 25.7 + 50\ *i* um, in four rows at y = 32.3 + 50\ *j* um. ``VDD`` and
+``VSS`` alternate along each row and each column from ``VDD`` at the
+south-west site, and a pad lands on the strap of its own rail. No pad
+touches the fuse keep-out. That gives 38 ``VDD`` and 37 ``VSS`` sites, and
+the LEF gives each as a bump port of its pin on the Pad layer.
 
 The static IR-drop limit is 3% per rail at 1.25 times the workload's power,
 which is 2.4% at the workload's power. It is divided as 2.0% for the block's
