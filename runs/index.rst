@@ -973,6 +973,66 @@ runs, which give the deck's.
      - 0
      - not recorded
      - same record
+   * - P21
+     - ecc_part at 1bd48e2 (new poison value, block budgets on the control inputs), run M6 in M5's clone on eight threads
+     - placement
+     - -6.1
+     - -10.5
+     - 16.4 (estimate)
+     - 0
+     - not run
+     - 7,250.6
+     - ecc_part_routed_m6.rst
+   * - C23
+     - P21
+     - clock tree and repair, 119 lockup latches
+     - 3.0
+     - 0.0
+     - 4.9 (FF)
+     - not run
+     - not run
+     - 7,824.9
+     - same record
+   * - G21
+     - C23
+     - global route and repair
+     - -1.4
+     - -1.8
+     - -7.3 (FF)
+     - 0
+     - not run
+     - 7,986.4
+     - same record
+   * - R11
+     - G21
+     - detailed route, extracted
+     - -53.6
+     - -2,539.7
+     - -8.6 (FF)
+     - 0
+     - 0
+     - 7,986.4
+     - same record
+   * - E16
+     - R11
+     - ECO round rerouted, then 55 SLVT swaps
+     - 0.3 (from -52.0)
+     - 0.0
+     - 4.8 (FF)
+     - 0
+     - 0
+     - not recorded
+     - same record
+   * - F8
+     - E16
+     - final database, GDS, every mode at SS, TT and FF
+     - 0.3 (func, capture, bist)
+     - 0.0
+     - 5.2 (FF, capture and bist)
+     - 0
+     - 0
+     - 7,995.9 and 5,163.1 of fill
+     - same record
    * - R5
      - C7 routed (30-iteration cap)
      - global and detailed route, extracted before the ECO round
