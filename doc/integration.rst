@@ -252,18 +252,18 @@ bumps needs a budget of its own.
      - Limit
      - Run
    * - block grid, from the bumps
-     - 1.48%
-     - 1.30%
+     - 0.49%
+     - 0.49%
      - 2.0%
-     - sign-off run S16 on T34
+     - sign-off run S20 on T36 (worst rail given for both)
    * - inside a partition
      - 0.36%
-     - 0.35%
+     - 0.36%
      - 0.4%
-     - sign-off run S14 on F7
+     - sign-off run S18 on F8 (worst rail given for both)
    * - sum
-     - 1.84%
-     - 1.65%
+     - 0.85%
+     - 0.85%
      - 2.4%
      -
 

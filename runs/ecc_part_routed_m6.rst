@@ -84,3 +84,15 @@ route, and the swaps of the ECO round recover it.
 
 Not judged here: sign-off's own timing, clocks and layout checks, which run
 S17 covers.
+
+Sign-off
+--------
+
+S17 (at 1bd48e2) passed every check except clocks, which failed only
+because nothing failed under the pending row ``ecc_part:clocks`` any more,
+so the row was removed. S18 (the whole run, at 44133d0) ended in SIGNOFF
+PASS with 27 checks passed, among them clocks (20 of 20 items), slack (72
+of 72), DRC, LVS, IR (0.36% against 0.4%), mutants and gate-level
+simulation. S19, the same layout under ``--release``, ended in SIGNOFF PASS
+with 28 checks passed. Both ran beside the top's run S20 on the same cores
+of one machine.

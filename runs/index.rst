@@ -1363,6 +1363,56 @@ runs, which give the deck's.
      - not run
      - not recorded
      - release 1.0
+   * - T36
+     - darwen_ecc at d25c9dd on F8's views, bumps on one 50 um lattice, in M6's clone on eight threads
+     - routed, ECO round (pins 4.1 ps apart), final, GDS
+     - -40.4 (flow's final timing)
+     - -749.2
+     - 10.2 (FF)
+     - 0
+     - 0
+     - 3,624.2 (top cells)
+     - darwen_ecc_bump_lattice.rst
+   * - S17
+     - F8, sign-off run at 1bd48e2 with --record
+     - whole run
+     - 0.3
+     - 0.0
+     - 5.2 (FF)
+     - 0
+     - passed
+     - 7,995.9
+     - ecc_part_routed_m6.rst
+   * - S18
+     - F8, sign-off run at 44133d0 (clocks row removed) with --record
+     - whole run: SIGNOFF PASS, 27 passed
+     - 0.3
+     - 0.0
+     - 5.2 (FF)
+     - 0
+     - passed
+     - 7,995.9
+     - ecc_part_routed_m6.rst
+   * - S19
+     - F8, sign-off run at 44133d0 with --release
+     - whole run: SIGNOFF PASS, 28 passed
+     - 0.3
+     - 0.0
+     - 5.2 (FF)
+     - 0
+     - passed
+     - 7,995.9
+     - ecc_part_routed_m6.rst
+   * - S20
+     - T36 on F8, sign-off run at 44133d0 with --record
+     - whole run: SIGNOFF FAIL on electrical (a stale pending row), slack and levels open, IR 0.49%
+     - -21.0
+     - -280.8
+     - 9.7
+     - 0
+     - passed
+     - 3,624.2 (top cells)
+     - darwen_ecc_bump_lattice.rst
    * - S11
      - whole sign-off run on T32 (M1), -j4 on six cores
      - SIGNOFF FAIL, 24 passed (DRC, LVS, clocks' items, IR, crossings, mutants among them); clocks fails only on its pending row, record on figures older than T32; slack, electrical and levels open

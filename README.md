@@ -10,36 +10,31 @@ each 16-byte sector its own code so that a sector-aligned write needs no
 read. The specification is in doc/ (start with doc/plan.rst and
 doc/interface.rst), and doc/integration.rst is written for chip integration.
 
-![The block of run T34 on the depth-8 partition F7, routed, with the eight partitions under the north strip](runs/darwen_ecc_route_t34.png)
+![The block of run T36 on the partition F8, routed, with the eight partitions under the north strip](runs/darwen_ecc_route_t36.png)
 
-## Release 1.0
+## State of the layouts
 
-Release 1.0 is declared at commit 138af52, whose RTL, constraints and flow
-built the release's layouts in the clean-checkout run M3, and whose
-hand-off views `make handoff` builds (run H2). The commit that declares it
-adds only records and documents. The block is not signed off. The
-partition F7 meets setup and hold in every mode at SS and FF, passes DRC,
-LVS, IR, the benches, gate-level simulation, equivalence and 30 of 30
-mutants, and its sign-off run is open on the clocks check alone: port
-registers 68.2 ps from the mean clock arrival against 46.85 ps, and 4 clock
-pins at 60.7 ps against 60 ps at TT (S14, S15). The block T34 built on it
-is routed with no marker and passes LVS, routing, IR (1.48% against the
-top's 2.0%), gate-level simulation and the benches, and misses setup at SS
-by 56.3 ps on the 24 scheduler and DFI control inputs into the partitions,
-has one slew miss and cannot pass levels while the partition is open
-(S16). Flat timing over both levels misses setup at SS by 86.5 ps on the
-same inputs and meets hold everywhere (FT33). The BIST run passes on the
-final netlists of both levels in 10,394 cycles (H2). runs/release_1_0.rst
-gives every verdict, and signoff/pending every open item with its figure
-and cause. `signoff` is the sign-off command that the project needs, and
-only SIGNOFF PASS from it counts as signed off.
+The current layouts are the partition F8 (run M6, at commit 1bd48e2) and
+the block T36 built on it (at d25c9dd, the same RTL and partition flow).
+They carry the full-line poison value 64'h70EB_9A0A_9626_3AE6 and the
+block's bumps on one 50 um lattice with the rails alternating. The
+partition is signed off: its whole sign-off run S18 and its run under
+--release S19 end in SIGNOFF PASS. The block is not signed off. Its run
+S20 misses setup at SS by 21.0 ps on the 24 scheduler and DFI control
+inputs into the partitions, which reach clock-gate enables inside the
+partition, and it judged levels before the partition's own runs had
+ended. A partition budget 70 ps tighter on those inputs was missed inside
+the partition (run M5, runs/ecc_part_control_inputs.rst). Static IR drop
+is 0.49% in the block grid and 0.36% in a partition. signoff/pending gives
+every open item with its figure and cause. `signoff` is the sign-off
+command that the project needs, and only SIGNOFF PASS from it counts as
+signed off.
 
-The partition's clock stage of c6398dd is held out of the release and
-applied after it. Run M4 routes it, and on M3's placement it brings the port registers within
--29.7 and +16.2 ps of the mean and the worst clock pin to 39.7 ps at global
-route (G19). The block's setup misses need the partition's budget for its
-scheduler and DFI control inputs to leave room for the top's input buffer
-and the derates on the unshared clock paths.
+Release 1.0 is declared at commit 138af52 on the layouts of the clean
+checkout run M3 (runs/release_1_0.rst). It predates the poison value of
+design review row V5, whose old value lets one byte error make a poisoned
+line read as corrected, and its bumps stand on a 25 um checkerboard. The
+hand-off views of the current layouts have not been built.
 
 RTL freeze is declared at commit 5286852. Three changes have been made
 since, each with its reason:
@@ -62,9 +57,9 @@ since, each with its reason:
 | sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 203.2 at depth 8 (101.6 unscaled); 202.5 at 16 and 202.3 at 32 | 9ef685b, partition bench run throughput and `make -f mk/bench.mk depth-runs` on that tree; S14 | met on RTL |
 | corrected read, DFI to scheduler port | at most 7 cycles | 5 | every read of every partition bench run; S14 | met on RTL |
 | memory BIST on all 80 macros | at most 20,000 core cycles | 10,394 on RTL (the bench's upper bound, from the TAP update to the ring poll that reads done) and 10,394 on the final netlists of T34 with F7 in all eight places | 9ef685b, block bench run bist; H2 (`make gate-level-bist` in run M3) | met on RTL and on the final netlists |
-| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | F7 (depth 8): every mode meets setup at SS (0.0 ps after 132 SLVT swaps) and hold at FF (4.2 ps in shift, the worst mode); sign-off's slack check passes all 72 items | 791d6e4 and 266f109, run M3 (F7), sign-off run S14 | met |
-| partition clocks | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (46.85 ps) of the mean | F7: clock-pin slew 60.7 ps at TT on 4 of 9,248 pins; port registers 68.2 ps from the mean at SS on 56 of 3,757 (the write buffer's BIST collars); with the clock stage of c6398dd the global route G19 reads the port registers within -29.7 and +16.2 ps at SS and the worst clock pin at 39.7 ps at TT, not yet routed | S14 on F7; G19 (trial on M3's placement) | open |
-| core clock, top | 0.937 ns at SS, hold at SS and FF | T34 on F7: setup -56.3 ps at SS on 24 endpoints (0.95 ns in all), the eight `sch*_req_valid`, `dfi*_cmd_ready` and `dfi*_rddata_valid` inputs into the partitions; hold met at SS and FF (10.1 ps at FF in the final stage); every other path met | T34 and S16 of run M3 | open |
+| core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | F8: every mode meets setup at SS (0.3 ps after 55 SLVT swaps) and hold at FF (5.2 ps in capture and bist); sign-off's slack check passes all 72 items | 1bd48e2, run M6 (F8), sign-off run S18 | met |
+| partition clocks | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (46.85 ps) of the mean | F8: worst register clock pin 36.7 ps at TT; port registers within 41.6 ps early and 23.5 ps late on the routed wires; sign-off's clocks check passes 20 of 20 items | M6, S18 | met |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | T36 on F8: setup -21.0 ps at SS on 24 endpoints (0.28 ns in all), the eight `sch*_req_valid`, `dfi*_cmd_ready` and `dfi*_rddata_valid` inputs into the partitions; hold met (9.7 ps); every other path met | T36, S20 | open |
 | partition size | planned 26,000 cells, corrected to the synthesized count (limit 52,000) | 43,018 cells and 9,132 flops after synthesis at depth 8; 54,160 cells in F7 | 9ef685b, synthesis; M3 | above the estimate (review finding R18) |
 | top's own logic | planned 12,000 cells (limit 24,000) | 10,377 cells, 3,335 flops after synthesis; 31,464 standard cells in T34 with buffers and repair | a4eca98, run T29; T34 | met |
 | partition starting utilization | 54% | 53.91% of the core (95.04 x 174.96 um, die 17,813 um2 against the outline goal of 18,300) | M3, floorplan check | met |
@@ -75,9 +70,9 @@ since, each with its reason:
 | scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 570 to 571 flops (0.18% apart) with 116 lockup latches where a chain changes clock branch; top: 4 chains of 786 to 787 flops with 2 lockup latches; the shift simulation passes on the 16 chains of F7 and on all 132 chains of the block (T34 with F7) | M3 (floorplan check, `make ecc_part-scan-sim darwen_ecc-scan-sim`) | met |
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block coverage passes (S16) | S14; S16 | met |
 | all four modes closed at SS and FF | | partition: met in every mode (S14); top: shift met, func, capture and bist miss setup at SS by 56.3 ps on the partitions' control inputs, hold met (S16); flat timing over both levels: hold met in every mode at SS and FF (+2.4 ps at FF), shift met, func, capture and bist miss setup at SS by 86.5 ps on 403 endpoints behind the same inputs (FT33) | S14, S16, FT33 | open at the top and flat |
-| static IR drop | 0.4% partition, 2.0% top (the top grid is built for at most 1.8%) | partition 0.36% on VDD and 0.35% on VSS on F7; top 1.48% on VDD and 1.30% on VSS with the 2.0 um M8 and M9 grid on T34 | S14; S16 | met |
+| static IR drop | 0.4% partition, 2.0% top, 2.4% summed | partition 0.36% on F8; top 0.49% on T36 with bumps on one 50 um lattice (38 VDD, 37 VSS) and M9 pairs every 12.5 um; sum 0.85% | S18; S20 | met |
 | DRC and LVS | | partition: DRC passed (36 of 180 windows, 19,964 markers in 13 stock rules not judged), LVS passed every item on F7; top: LVS passed every item and routing found no marker on T34; DRC had not ended when this was written | S14; S16 | met on the partition; top DRC open |
-| whole sign-off run | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 26 checks passed, clocks open (S14), and SIGNOFF FAIL under --release on clocks alone (S15); top: S16 had passed 19 checks (LVS, routing, IR, gatesim, mutants among them) and had slack and electrical open at landing, with DRC, clocks, sdc, exceptions and levels still running | S14, S15, S16 | open |
+| whole sign-off run | SIGNOFF PASS at every level | partition F8: SIGNOFF PASS (S18, 27 passed) and SIGNOFF PASS under --release (S19); top T36: SIGNOFF FAIL on electrical through a stale pending row (removed since), slack and levels open (S20) | S18, S19, S20 | partition met, top open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
