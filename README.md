@@ -36,7 +36,7 @@ design review row V5, whose old value lets one byte error make a poisoned
 line read as corrected, and its bumps stand on a 25 um checkerboard. The
 hand-off views of the current layouts have not been built.
 
-RTL freeze is declared at commit 5286852. Three changes have been made
+RTL freeze is declared at commit 5286852. Four changes have been made
 since, each with its reason:
 
 - The BIST controller registers its running flag before the TAP's
@@ -48,6 +48,9 @@ since, each with its reason:
   26,000-cell estimate (review row R18, 43,018 cells), and the fixes of
   review cases V1 to V4 (9ef685b, reason: each case's directed test failed
   on the frozen RTL; doc/design_review.rst gives the cases).
+- The full-line poison value is 64'h70EB_9A0A_9626_3AE6 (c0e2586, reason:
+  design review row V5, one byte error made a poisoned line read as
+  corrected; partition bench run poison_error fails on the old value).
 
 ## Targets and measured results
 
@@ -71,7 +74,7 @@ since, each with its reason:
 | RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block coverage passes (S16) | S14; S16 | met |
 | all four modes closed at SS and FF | | partition: met in every mode (S14); top: shift met, func, capture and bist miss setup at SS by 56.3 ps on the partitions' control inputs, hold met (S16); flat timing over both levels: hold met in every mode at SS and FF (+2.4 ps at FF), shift met, func, capture and bist miss setup at SS by 86.5 ps on 403 endpoints behind the same inputs (FT33) | S14, S16, FT33 | open at the top and flat |
 | static IR drop | 0.4% partition, 2.0% top, 2.4% summed | partition 0.36% on F8; top 0.49% on T36 with bumps on one 50 um lattice (38 VDD, 37 VSS) and M9 pairs every 12.5 um; sum 0.85% | S18; S20 | met |
-| DRC and LVS | | partition: DRC passed (36 of 180 windows, 19,964 markers in 13 stock rules not judged), LVS passed every item on F7; top: LVS passed every item and routing found no marker on T34; DRC had not ended when this was written | S14; S16 | met on the partition; top DRC open |
+| DRC and LVS | | partition F8: DRC and LVS pass (S18); top T36: DRC, LVS and routing pass (S20) | S18; S20 | met |
 | whole sign-off run | SIGNOFF PASS at every level | partition F8: SIGNOFF PASS (S18, 27 passed) and SIGNOFF PASS under --release (S19); top T36: SIGNOFF FAIL on electrical through a stale pending row (removed since), slack and levels open (S20) | S18, S19, S20 | partition met, top open |
 
 Figures from the benches rest on the behavioural macro models, and every
