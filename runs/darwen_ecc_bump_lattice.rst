@@ -65,9 +65,50 @@ Sign-off run S20
      - 1
      - 0
 
-The drop fell although each rail has half the feed points, because each
-rail now has four times the M9 straps. With the partition's 0.36% the sum
-is 0.85% against 2.4%. Electrical failed only on a stale pending row, which
-is removed. Levels was judged while the partition's own runs S18 and S19
-(both SIGNOFF PASS) were still running, and the top's whole run was not
-repeated. Flat timing was not run on T36 and F8.
+Electrical failed only on a stale pending row, which is removed. Levels
+was judged while the partition's own runs S18 and S19 (both SIGNOFF PASS)
+were still running, so it found no partition run for the GDS. Without that
+run the power check has no figure for the partitions, and it counted only
+the top's own cells (14.87 mW, against about 720 mW for the block). The
+0.49% of S20 is therefore the drop of those cells alone, and it does not
+judge the grid. Flat timing was not run on T36 and F8.
+
+IR drop with the partitions counted (IR2, S21)
+----------------------------------------------
+
+IR2 ran the power, IR and levels checks alone on T36 after S18 and S19 had
+ended, and S21 then ran the whole sign-off, both at 9d185ac. Levels now
+finds the partition's release run, and the power check counts every copy at
+that run's 88.12 mW:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 198 s
+           note: each ecc_part counts with the 88.12 mW of its own run
+   PASS  ir           2 of 2 items passed, 743 s
+   drop/VDD  1.864 % (at most 2), 13 mV at u_part6 (760.896, 94.317)
+   drop/VSS  1.8703 % (at most 2), 13.1 mV at u_part5 (651.6, 93.933)
+   levels    ecc_part: build/signoff/ecc_part.release/report.json says PASS
+   figures: power_mw=719.87
+
+.. list-table:: Block grid's drop
+   :header-rows: 1
+
+   * - Figure
+     - T34 on F7, S16 (75 sites per rail)
+     - T36 on F8, S20
+     - T36 on F8, S21
+   * - block power counted
+     - 721.7 mW
+     - 14.87 mW (top cells only)
+     - 719.9 mW
+   * - worst rail
+     - 1.48%
+     - 0.49% (VDD)
+     - 1.87% (VSS; VDD 1.86%)
+
+With half the feed points of the checkerboard, the drop rose from 1.48% to
+1.87%. It stays inside the block grid's 2.0% on both rails, and with the
+partition's 0.36% the sum is 2.23% against 2.4%, so the grid was left as
+it is. The worst points lie inside partitions 5 and 6, at y = 94 um.
+The levels row of signoff/pending is removed, since levels passes.

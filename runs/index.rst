@@ -1413,6 +1413,46 @@ runs, which give the deck's.
      - passed
      - 3,624.2 (top cells)
      - darwen_ecc_bump_lattice.rst
+   * - IR2
+     - T36 on F8, power, IR and levels checks alone at 9d185ac, after S18 and S19 had ended
+     - power 719.9 mW with each partition at its own run's 88.12 mW; IR VDD 1.86%, VSS 1.87%; levels passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - darwen_ecc_bump_lattice.rst
+   * - S21
+     - T36 on F8, sign-off run at 9d185ac with --record, after S18 and S19 had ended
+     - whole run: SIGNOFF FAIL, 26 passed (IR 1.87%, DRC, LVS, routing, clocks, mutants among them); levels passes its partition item and fails only on its stale pending row (removed since); slack open
+     - -21.0
+     - -280.8
+     - 9.7 (FF)
+     - 0
+     - passed
+     - 3,624.2 (top cells)
+     - darwen_ecc_bump_lattice.rst
+   * - FT34
+     - flat timing on T36 with F8 (9d185ac), every mode at SS and FF
+     - func, capture and bist miss setup at SS by 43.9 ps on 373 endpoints inside the partitions behind the control inputs; hold met in every mode (+0.5 ps at FF); shift met
+     - -43.9
+     - -9,571.6
+     - 0.5 (FF)
+     - not run
+     - not run
+     - not recorded
+     - darwen_ecc_t36_checks.rst
+   * - H3
+     - project scripts and make handoff on the final databases of T36 with F8 (9d185ac)
+     - floorplan check, SLVT share, channels, four-state run, shift simulation of 16 and 132 chains and gate-level BIST (10,394 cycles) pass; make handoff wrote 32 views with checksums, block Liberty within 7.2 ps of flat timing on nine arcs per corner, chain definitions and TAP description pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - darwen_ecc_t36_checks.rst
    * - S11
      - whole sign-off run on T32 (M1), -j4 on six cores
      - SIGNOFF FAIL, 24 passed (DRC, LVS, clocks' items, IR, crossings, mutants among them); clocks fails only on its pending row, record on figures older than T32; slack, electrical and levels open

@@ -9,7 +9,7 @@ darwen_ecc,exceptions,33
 darwen_ecc,hold_slack_ns,0.009663
 darwen_ecc,max_delays_ns,14.937
 darwen_ecc,period_ns,0.937
-darwen_ecc,power_mw,14.8687
+darwen_ecc,power_mw,719.866
 darwen_ecc,setup_slack_ns,-0.021045
 darwen_ecc,synth_cells,10381
 darwen_ecc,timed_endpoints,87728
