@@ -12,12 +12,14 @@ are in the `Darwen-ECC interface <interface.html>`__ chapter, and the design is
 in the `Darwen-ECC plan <plan.html>`__.
 
 Every figure below comes from the layouts that the hand-off views are cut
-from, the block of run T34 on the partition of run F7, unless another run is
-named. The partition's sign-off run is S14 and the block's is S16, and the IR
+from, the block of run T36 on the partition of run F8, unless another run is
+named. The partition's sign-off run is S18 and the block's is S22, and the IR
 drop and power of each level come from its own run. Flat timing across both
-levels is run FT33, and the gate-level BIST run and the comparison of the block
-Liberty with flat timing belong to the hand-off run H2. Neither level is signed
-off, and the README lists what is still open.
+levels is run FT34, and the gate-level BIST run and the comparison of the block
+Liberty with flat timing belong to the hand-off run H3. The partition is
+signed off. The block is not, because it misses setup at SS on the
+partitions' scheduler and DFI control inputs, and the README lists what is
+still open.
 
 Outline and pins
 ----------------
@@ -108,8 +110,8 @@ levels as ``min_clock_tree_path`` and ``max_clock_tree_path``.
      - 1.067 GHz
      - core clock tree of the chip
      - The 1:4 DFI rate, from the same tree as the scheduler's and the
-       PHYs' registers. Insertion delay 516.2 ps to 652.6 ps at SS,
-       395.7 ps to 509.4 ps at TT and 327.4 ps to 427.7 ps at FF.
+       PHYs' registers. Insertion delay 509.7 ps to 618.6 ps at SS,
+       394.1 ps to 471.4 ps at TT and 325.4 ps to 391.9 ps at FF.
    * - ``ring_clk``
      - 250 MHz
      - register ring clock
@@ -252,24 +254,24 @@ bumps needs a budget of its own.
      - Limit
      - Run
    * - block grid, from the bumps
-     - 0.49%
-     - 0.49%
+     - 1.86%
+     - 1.87%
      - 2.0%
-     - sign-off run S20 on T36 (worst rail given for both)
+     - sign-off run S22 on T36
    * - inside a partition
      - 0.36%
      - 0.36%
      - 0.4%
      - sign-off run S18 on F8 (worst rail given for both)
    * - sum
-     - 0.85%
-     - 0.85%
+     - 2.22%
+     - 2.23%
      - 2.4%
      -
 
-The sign-off runs put each partition at 88.3 mW on the workload and the block
-at 721.5 mW, which counts every partition at that figure. The top's own cells
-take 15.0 mW of it, with the activity of the testbench's BIST run rather than
+The sign-off runs put each partition at 88.1 mW on the workload and the block
+at 719.9 mW, which counts every partition at that figure. The top's own cells
+take 14.9 mW of it, with the activity of the testbench's BIST run rather than
 the workload. These figures and the drops above are estimates, because the
 macros' power is the plan's 2.0 mW for each 256x64 RAM and 1.2 mW for each
 64x64 register file rather than a measured figure.
@@ -279,8 +281,8 @@ Scan
 
 The block has 132 chains, with ``scan_in`` and ``scan_out`` bits 16\ *p* to
 16\ *p*\ +15 on partition *p* and bits 128 to 131 on the top's own flops.
-Partition chains hold 570 or 571 flops and run straight from the block's pins
-to the partition's. Each partition holds 116 lockup latches on its chains,
+Partition chains hold 569 to 572 flops and run straight from the block's pins
+to the partition's. Each partition holds 119 lockup latches on its chains,
 where a chain passes from one branch of its clock tree to the next. The top's
 chains hold 786 or 787 flops, with two lockup latches where a top chain passes
 between ``ring_clk`` and ``clk``. The TAP's flops are on no chain. To test the
@@ -323,10 +325,10 @@ the hand-off. To run BIST:
 The result stays readable after that core reset, until ``trst_n`` is asserted
 or the next BIST starts. On an idle block the block testbench measures 10,394
 ``clk`` cycles from the BIST_START update to the ring poll that reads done
-(sign-off run S16, on the RTL), against the limit of 20,000. A second BIST,
+(sign-off run S22, on the RTL), against the limit of 20,000. A second BIST,
 with a TAP reset while it runs, takes 10,390. The same run on the final
 netlists of both levels, with the partition's routed netlist in all eight
-places, passed with the same counts from one random start state (run H2).
+places, passed with the same counts from one random start state (run H3).
 No other start state was run on these netlists.
 
 Hand-off views
@@ -368,10 +370,10 @@ against the RTL.
      - The TAP, its instructions and data registers in IEEE 1687 ICL
 
 The block Liberty was compared with flat timing of both levels' netlists and
-parasitics at SS, TT and FF (run H2). The setup and hold of two scheduler
+parasitics at SS, TT and FF (run H3). The setup and hold of two scheduler
 inputs, the setup of a ring input, the clock-to-output of two DFI outputs and
-the clock insertion delay agree within 8.9 ps. The scheduler inputs' setup arcs
-are up to 8.9 ps and the DFI outputs' clock-to-output up to 3.1 ps on the
+the clock insertion delay agree within 7.2 ps. The scheduler inputs' setup arcs
+are up to 7.2 ps and the DFI outputs' clock-to-output up to 1.8 ps on the
 unsafe side, so keep that much margin on those paths.
 
 Estimates

@@ -73,8 +73,8 @@ the top's own cells (14.87 mW, against about 720 mW for the block). The
 0.49% of S20 is therefore the drop of those cells alone, and it does not
 judge the grid. Flat timing was not run on T36 and F8.
 
-IR drop with the partitions counted (IR2, S21)
-----------------------------------------------
+IR drop with the partitions counted (IR2, S21, S22)
+---------------------------------------------------
 
 IR2 ran the power, IR and levels checks alone on T36 after S18 and S19 had
 ended, and S21 then ran the whole sign-off, both at 9d185ac. Levels now
@@ -111,4 +111,19 @@ With half the feed points of the checkerboard, the drop rose from 1.48% to
 1.87%. It stays inside the block grid's 2.0% on both rails, and with the
 partition's 0.36% the sum is 2.23% against 2.4%, so the grid was left as
 it is. The worst points lie inside partitions 5 and 6, at y = 94 um.
-The levels row of signoff/pending is removed, since levels passes.
+S21 gave the same drop and passed levels' partition item, but failed
+levels on the pending row that S20 had left, which nothing failed under any
+more. With the row removed (signoff/pending as committed in 23ff17e), S22
+ran the whole sign-off again at 9d185ac on the same layouts:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1099 s
+   PASS  drc          3 of 3 items passed, 6497 s
+   PASS  clocks       35 of 35 items passed, 7381 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  slack        setup/func/SS: -0.021045 ns (at least 0), sch1_req_valid to u_part1/sch_req_valid
+   SIGNOFF OPEN darwen_ecc (not signed off): 27 passed; open: slack
+
+The block's one open check is the setup miss on the partitions' control
+inputs, whose pending row gives the cause.

@@ -1433,6 +1433,16 @@ runs, which give the deck's.
      - passed
      - 3,624.2 (top cells)
      - darwen_ecc_bump_lattice.rst
+   * - S22
+     - T36 on F8, sign-off run at 9d185ac with the signoff/pending of 23ff17e (levels row removed), with --record
+     - whole run: SIGNOFF OPEN, 27 passed (IR 1.87%, levels, DRC, LVS, routing, clocks, mutants among them); slack open
+     - -21.0
+     - -280.8
+     - 9.7 (FF)
+     - 0
+     - passed
+     - 3,624.2 (top cells)
+     - darwen_ecc_bump_lattice.rst
    * - FT34
      - flat timing on T36 with F8 (9d185ac), every mode at SS and FF
      - func, capture and bist miss setup at SS by 43.9 ps on 373 endpoints inside the partitions behind the control inputs; hold met in every mode (+0.5 ps at FF); shift met

@@ -17,24 +17,30 @@ doc/interface.rst), and doc/integration.rst is written for chip integration.
 The current layouts are the partition F8 (run M6, at commit 1bd48e2) and
 the block T36 built on it (at d25c9dd, the same RTL and partition flow).
 They carry the full-line poison value 64'h70EB_9A0A_9626_3AE6 and the
-block's bumps on one 50 um lattice with the rails alternating. The
-partition is signed off: its whole sign-off run S18 and its run under
---release S19 end in SIGNOFF PASS. The block is not signed off. Its run
-S20 misses setup at SS by 21.0 ps on the 24 scheduler and DFI control
-inputs into the partitions, which reach clock-gate enables inside the
-partition, and it judged levels before the partition's own runs had
-ended. A partition budget 70 ps tighter on those inputs was missed inside
-the partition (run M5, runs/ecc_part_control_inputs.rst). Static IR drop
-is 0.49% in the block grid and 0.36% in a partition. signoff/pending gives
-every open item with its figure and cause. `signoff` is the sign-off
-command that the project needs, and only SIGNOFF PASS from it counts as
-signed off.
+block's bumps on one 50 um lattice with the rails alternating. Every figure
+in the table below was measured on these two layouts unless its row says
+otherwise.
+
+The partition is signed off: its whole sign-off run S18 and its run under
+--release S19 end in SIGNOFF PASS. The block is not signed off. Its whole
+run S22, made after both partition runs had ended, ends in SIGNOFF OPEN
+with 27 checks passed, levels and IR among them, with every partition
+counted at its own run's power. Its one open check is slack, since setup at
+SS misses by 21.0 ps on the 24 scheduler and DFI control inputs into the
+partitions. Inside a partition those inputs reach clock-gate enables and
+counter registers with no margin, and a partition budget 70 ps tighter was
+missed inside the partition (run M5, runs/ecc_part_control_inputs.rst).
+Flat timing over both levels misses setup at SS by 43.9 ps on paths led by
+the same inputs (run FT34). signoff/pending gives every open item with its
+figure and cause. `signoff` is the sign-off command that the project
+needs, and only SIGNOFF PASS from it counts as signed off.
 
 Release 1.0 is declared at commit 138af52 on the layouts of the clean
 checkout run M3 (runs/release_1_0.rst). It predates the poison value of
 design review row V5, whose old value lets one byte error make a poisoned
 line read as corrected, and its bumps stand on a 25 um checkerboard. The
-hand-off views of the current layouts have not been built.
+hand-off views of the current layouts were built by `make handoff` in run
+H3 (runs/darwen_ecc_t36_checks.rst) and are not declared as a release.
 
 RTL freeze is declared at commit 5286852. Four changes have been made
 since, each with its reason:
@@ -56,33 +62,33 @@ since, each with its reason:
 
 | target | limit | measured | commit and run | state |
 | --- | --- | --- | --- | --- |
-| pipeline throughput, alternating reads and full-line writes | at least 950 lines per 1,000 cycles | 973.8 at depth 8, as at 16 and 32 | 9ef685b, partition bench run throughput; S14 | met on RTL |
-| sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 203.2 at depth 8 (101.6 unscaled); 202.5 at 16 and 202.3 at 32 | 9ef685b, partition bench run throughput and `make -f mk/bench.mk depth-runs` on that tree; S14 | met on RTL |
-| corrected read, DFI to scheduler port | at most 7 cycles | 5 | every read of every partition bench run; S14 | met on RTL |
-| memory BIST on all 80 macros | at most 20,000 core cycles | 10,394 on RTL (the bench's upper bound, from the TAP update to the ring poll that reads done) and 10,394 on the final netlists of T34 with F7 in all eight places | 9ef685b, block bench run bist; H2 (`make gate-level-bist` in run M3) | met on RTL and on the final netlists |
+| pipeline throughput, alternating reads and full-line writes | at least 950 lines per 1,000 cycles | 973.8 at depth 8 | c0e2586, partition bench run throughput in sign-off runs S18 and S22 | met on RTL |
+| sub-line writes, scaled to 16 tracker entries | at least 200 per 1,000 cycles | 203.2 at depth 8 (101.6 unscaled); 202.5 at 16 and 202.3 at 32 | c0e2586, partition bench run throughput in S18; `make -f mk/bench.mk depth-runs` at 9d185ac | met on RTL |
+| corrected read, DFI to scheduler port | at most 7 cycles | 5 | every read of every partition bench run; S18 | met on RTL |
+| memory BIST on all 80 macros | at most 20,000 core cycles | 10,394 on RTL (the bench's upper bound, from the TAP update to the ring poll that reads done) and 10,394 on the final netlists of T36 with F8 in all eight places | block bench run bist in S22; `make gate-level-bist` in run H3 | met on RTL and on the final netlists |
 | core clock, partition, routed | 0.937 ns at SS, hold at SS and FF | F8: every mode meets setup at SS (0.3 ps after 55 SLVT swaps) and hold at FF (5.2 ps in capture and bist); sign-off's slack check passes all 72 items | 1bd48e2, run M6 (F8), sign-off run S18 | met |
 | partition clocks | clock-pin slew at most 60 ps at TT; port registers within 5% of the period (46.85 ps) of the mean | F8: worst register clock pin 36.7 ps at TT; port registers within 41.6 ps early and 23.5 ps late on the routed wires; sign-off's clocks check passes 20 of 20 items | M6, S18 | met |
-| core clock, top | 0.937 ns at SS, hold at SS and FF | T36 on F8: setup -21.0 ps at SS on 24 endpoints (0.28 ns in all), the eight `sch*_req_valid`, `dfi*_cmd_ready` and `dfi*_rddata_valid` inputs into the partitions; hold met (9.7 ps); every other path met | T36, S20 | open |
-| partition size | planned 26,000 cells, corrected to the synthesized count (limit 52,000) | 43,018 cells and 9,132 flops after synthesis at depth 8; 54,160 cells in F7 | 9ef685b, synthesis; M3 | above the estimate (review finding R18) |
-| top's own logic | planned 12,000 cells (limit 24,000) | 10,377 cells, 3,335 flops after synthesis; 31,464 standard cells in T34 with buffers and repair | a4eca98, run T29; T34 | met |
-| partition starting utilization | 54% | 53.91% of the core (95.04 x 174.96 um, die 17,813 um2 against the outline goal of 18,300) | M3, floorplan check | met |
-| block outline | about six times as wide as tall, goal 213,000 um2 | 971.352 x 214.650 um (208,502 um2), 4.5 times as wide as tall | T34 | area met, aspect open (macros in side columns, review finding R17) |
-| SLVT share | at most 28% of cells | partition 0.24% (132 of 54,160 cells) in F7; top 0% of 31,464 in T34 | M3, `make checks-ecc_part checks-darwen_ecc` | met |
-| partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check finds no marker, open or short on F7 | S14 | met |
-| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest of 17 channels 11.48 um, signal wire up to M7, nothing in the keep-out | T34 (scripts/check_channels.tcl and the ECO round's own check) | met |
-| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 570 to 571 flops (0.18% apart) with 116 lockup latches where a chain changes clock branch; top: 4 chains of 786 to 787 flops with 2 lockup latches; the shift simulation passes on the 16 chains of F7 and on all 132 chains of the block (T34 with F7) | M3 (floorplan check, `make ecc_part-scan-sim darwen_ecc-scan-sim`) | met |
-| RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block coverage passes (S16) | S14; S16 | met |
-| all four modes closed at SS and FF | | partition: met in every mode (S14); top: shift met, func, capture and bist miss setup at SS by 56.3 ps on the partitions' control inputs, hold met (S16); flat timing over both levels: hold met in every mode at SS and FF (+2.4 ps at FF), shift met, func, capture and bist miss setup at SS by 86.5 ps on 403 endpoints behind the same inputs (FT33) | S14, S16, FT33 | open at the top and flat |
-| static IR drop | 0.4% partition, 2.0% top, 2.4% summed | partition 0.36% on F8; top 0.49% on T36 with bumps on one 50 um lattice (38 VDD, 37 VSS) and M9 pairs every 12.5 um; sum 0.85% | S18; S20 | met |
-| DRC and LVS | | partition F8: DRC and LVS pass (S18); top T36: DRC, LVS and routing pass (S20) | S18; S20 | met |
-| whole sign-off run | SIGNOFF PASS at every level | partition F8: SIGNOFF PASS (S18, 27 passed) and SIGNOFF PASS under --release (S19); top T36: SIGNOFF FAIL on electrical through a stale pending row (removed since), slack and levels open (S20) | S18, S19, S20 | partition met, top open |
+| core clock, top | 0.937 ns at SS, hold at SS and FF | T36 on F8: setup -21.0 ps at SS on 24 endpoints (0.28 ns in all) in func, capture and bist, the eight `sch*_req_valid`, `dfi*_cmd_ready` and `dfi*_rddata_valid` inputs into the partitions; shift met; hold met (9.7 ps at FF); every other path met | T36, S22 | open |
+| partition size | planned 26,000 cells, corrected to the synthesized count (limit 52,000) | 42,868 cells and 9,132 flops after synthesis at depth 8; 53,364 standard cells in F8 | c0e2586, S18; M6 (`make checks-ecc_part` in run H3) | above the estimate (review finding R18) |
+| top's own logic | planned 12,000 cells (limit 24,000) | 10,381 cells, 3,335 flops after synthesis; 31,560 standard cells in T36 with buffers and repair | S22 | met |
+| partition starting utilization | 54% | 53.90% of the core (95.04 x 174.96 um, die 17,813 um2 against the outline goal of 18,300) | M6, floorplan check in run H3 | met |
+| block outline | about six times as wide as tall, goal 213,000 um2 | 971.352 x 214.650 um (208,501 um2), 4.5 times as wide as tall | T36, S22 | area met, aspect open (macros in side columns, review finding R17) |
+| SLVT share | at most 28% of cells | partition 0.10% (55 of 53,364 cells) in F8; top 0% of 31,560 in T36 | `make checks-ecc_part checks-darwen_ecc` in run H3 | met |
+| partition routing layers | M1 to M6 | M1 to M6; sign-off's routing check finds no marker, open or short on F8 | S18 | met |
+| top channels, layers and keep-out | channels at most 12 um, signals up to M7, M8 and M9 for power, nothing in the fuse keep-out | widest of 17 channels 11.48 um; signal wire up to M7 and nothing above (sign-off's routing check); nothing in the keep-out | T36 (scripts/check_channels.tcl in run H3, the ECO round's own check); S22 | met |
+| scan chains, 16 per partition and 4 at the top, within 1% | lengths within 1% | partition: 16 chains of 569 to 572 flops (0.52% apart) with 119 lockup latches where a chain changes clock branch; top: 4 chains of 786 to 787 flops with 2 lockup latches; the shift simulation passes on the 16 chains of F8 and on all 132 chains of the block (T36 with F8) | `make ecc_part-scan-sim darwen_ecc-scan-sim` on the final databases in run H3 | met |
+| RTL coverage | 90% of lines and branches | partition 100% of lines and 100% of branches; block 100% of lines and 99.1% of branches | S18; S22 | met |
+| all four modes closed at SS and FF | | partition: met in every mode (S18); top: shift met, func, capture and bist miss setup at SS by 21.0 ps on the partitions' control inputs, hold met (S22); flat timing over both levels: hold met in every mode at SS and FF (+0.5 ps at FF in func, capture and bist), shift met, func, capture and bist miss setup at SS by 43.9 ps on 373 endpoints, led by `dfi2_rddata_valid` into u_part2's read-return queue registers, with u_part1's skid clock gate among the endpoints | S18, S22, FT34 | open at the top and flat |
+| static IR drop | 0.4% partition, 2.0% top, 2.4% summed | partition 0.36% on F8; block grid 1.86% on VDD and 1.87% on VSS on T36, with each partition counted at its own run's 88.1 mW (block 719.9 mW); sum 2.23% | S18; S22 | met |
+| DRC and LVS | | partition F8: DRC and LVS pass (S18); top T36: DRC, LVS and routing pass (S22) | S18; S22 | met |
+| whole sign-off run | SIGNOFF PASS at every level | partition F8: SIGNOFF PASS (S18, 27 passed) and SIGNOFF PASS under --release (S19); top T36: SIGNOFF OPEN, 27 passed, slack open (S22); S21 failed only on the stale pending row of levels, which passed its partition item | S18, S19, S21, S22 | partition met, top open |
 
 Figures from the benches rest on the behavioural macro models, and every
 timing figure rests on the macros' typical-only views, so both are estimates.
 Routed figures use extracted wires.
 
-Mutants on the release's RTL: the partition bench caught 30 of 30 and 20 of
-20 control mutants (S14), and the block bench 28 of 30 and 20 of 20 (S16).
+Mutants on the current RTL: the partition bench caught 30 of 30 and 20 of
+20 control mutants (S18), and the block bench 28 of 30 and 20 of 20 (S22).
 The converting-region match of a skid entry, which survived CI's run on
 d49412e, is now caught. Two survivors are listed as misses. The write
 buffer's slot choice when slots 0 to 47 are all in use cannot be reached
@@ -107,7 +113,7 @@ databases there.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make -j4 ci` | the test command: documents, model self-test, four-state run, lock, design, bench, mutants and coverage at both levels, the partition's flow through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist | 31 minutes in the landing's CI run on 0b6f6b0 and 52 minutes on three shared cores at d49412e, over the 20 minutes aimed at; the partition's placement is the longest chain, and the top's early run (on views from the partition's floorplan) and both levels' function checks run beside it |
+| `make -j4 ci` | the test command: documents, model self-test, four-state run, lock, design, bench, mutants and coverage at both levels, the partition's flow through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist | 20.3 minutes (1,220 s) in the landing's CI run on 9d185ac, 31 minutes on 0b6f6b0 and 52 minutes on three shared cores at d49412e, against the 20 minutes aimed at; the partition's placement is the longest chain, and the top's early run (on views from the partition's floorplan) and both levels' function checks run beside it |
 | `make model` | both Murphi ordering models (outside CI) | about 3 minutes |
 | `make -f mk/bench.mk depth-runs` | the partition bench's throughput run at TRACKER_DEPTH 16 and 32 (the default is 8) | about 5 minutes |
 | `make ecc_part-place` | partition synthesis, floorplan, grid and placement | about 20 minutes |
