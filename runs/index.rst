@@ -1405,7 +1405,7 @@ runs, which give the deck's.
      - ecc_part_routed_m6.rst
    * - S20
      - T36 on F8, sign-off run at 44133d0 with --record
-     - whole run: SIGNOFF FAIL on electrical (a stale pending row), slack and levels open, IR 0.49%
+     - whole run: SIGNOFF FAIL on electrical (a stale pending row), slack and levels open, IR 0.49% with the top's own cells only (no partition run had ended, so no partition power was counted)
      - -21.0
      - -280.8
      - 9.7
